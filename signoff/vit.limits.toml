@@ -67,3 +67,15 @@ load_ff = 5
 figure = "bench_tile_cycles"
 max = 2600
 
+# the same rule for a full tile whose primitives leave every task half full
+# (eight vertical strips four pixels wide)
+[[goal]]
+figure = "bench_strips_tile_cycles"
+max = 2600
+
+# outline fixed at RTL freeze: 56% starting utilization at LANES = 4 gives
+# a die of 249.86 x 157.68 um
+[[goal]]
+figure = "die_area_um2"
+min = 39390
+max = 39400
