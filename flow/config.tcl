@@ -84,14 +84,26 @@ set synth_noabc 1
 set synth_adder_map ""
 
 # floorplan
+# The outline was fixed at RTL freeze (plan, Floorplan): 56% starting
+# utilization of the frozen netlist's 11,267 um2 of cells and its eight
+# macros, at an aspect of 1.6, on the site and double-row grid. The figures
+# stand as they are, so that a permitted RTL change or another synthesis
+# result does not move the die.
 set core_utilization 0.56
 set core_aspect 1.6
+set core_width 245.538
+set core_height 153.36
 set core_margin 2.16
 set macro_halo 1.08
 set port_strip 4.32
 set pair_channel 14.04
 set plane_bank_centre 0.40
 set hold_keepout_depth 4.32
+# The two tag buffers stand one above the other with their pins facing east.
+# Abutted, the top pin of one and the bottom pin of the other lay 0.36 um
+# apart and one M4 wire broke the spacing rule there (run route-2). A
+# channel of two halos keeps their pin columns apart.
+set tag_buffer_gap 2.16
 
 # pins: E/W edges on horizontal layers, N/S on vertical ones
 set pin_layers {west {M4 M6} east {M4 M6} north {M5 M7} south {M5 M7}}
@@ -118,9 +130,23 @@ set clock_layers M4-M7
 set power_layers {M8 M9}
 set clock_wire_layer M5
 
-# repair after the tree: setup at SS, hold at FF
-set setup_margin 0.010
+# Repair after the tree, with SS, TT and FF loaded: sign-off times each corner
+# on its own, and the scan flops' SI hold checks at SS and TT are not covered
+# by FF's (run route-2: 3 hold misses at SS and 15 at TT that FF repair left).
 set hold_margin 0.015
+# Setup margins. After global route run route-2 read WNS -2.9 ps and after
+# extraction of the detailed route -34.1 ps, on the same paths: the global
+# route's parasitics read 31 ps optimistic. The global-route stage therefore
+# repairs with 40 ps of margin (the 31 ps gap rounded up), and the tree stage
+# with 30 ps, so that global route does not start far short.
+set setup_margin 0.010
+set cts_setup_margin 0.030
+set groute_setup_margin 0.040
+# Electrical repair keeps 10% below the Liberty slew and capacitance limits
+# from placement on: run route-2 ended with 39 pins over 320 ps at SS after
+# repair on global-route parasitics without margin.
+set slew_margin 10
+set cap_margin 10
 
 # scan
 set scan_chains 8
@@ -180,4 +206,30 @@ proc write_checkpoint {stage} {
   global build design
   write_db $build/$stage/$design.odb
   write_verilog $build/$stage/$design.v
+}
+
+# Hold buffers (named hold* by repair) in all, and those on scan links: the
+# buffers met when each scan flop's SI is traced back to its source.
+proc report_hold_buffers {stage} {
+  set block [ord::get_db_block]
+  set total 0
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr total
+    }
+  }
+  set on_links 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set driver_inst [$driver getInst]
+      if {![string match hold* [$driver_inst getName]]} break
+      incr on_links
+      set net [[$driver_inst findITerm A] getNet]
+    }
+  }
+  puts "$stage: $total hold buffers, $on_links of them on scan links"
 }

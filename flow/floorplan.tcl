@@ -12,7 +12,8 @@ set dbu [$block getDbUnitsPerMicron]
 # ABC's buffering is redone by repair with placed wires
 remove_buffers
 
-# outline from the cell and macro area
+# The outline is the one fixed at RTL freeze (flow/config.tcl). The
+# utilization it gives this netlist is reported, not used.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,11 +25,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / (2 * $row_height)) * 2 * $row_height}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.2f um, %.1f%% utilization" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -94,8 +93,8 @@ set tall 84.0
 # tag buffers stacked at mid-height on the west edge, pins east
 set tag_bottom [snap_down [expr {$core_middle - $short}] 0.048]
 set tag_left [snap_up [expr {$core_left + $port_strip}] 0.054]
-place_at [lindex $tag_buffers 1] $tag_left $tag_bottom MY
-place_at [lindex $tag_buffers 0] $tag_left [expr {$tag_bottom + $short}] MY
+place_at [lindex $tag_buffers 1] $tag_left [expr {$tag_bottom - $tag_buffer_gap / 2}] MY
+place_at [lindex $tag_buffers 0] $tag_left [expr {$tag_bottom + $short + $tag_buffer_gap / 2}] MY
 
 # Plane banks along the north edge as two mirrored pairs, each around a
 # channel where its read registers and bank mux sit.

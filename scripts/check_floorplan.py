@@ -60,6 +60,17 @@ def macro_area(block):
 def check_outline(report, settings, placed, floorplan):
     core = placed.getCoreArea()
     width, height = microns(placed, core.dx()), microns(placed, core.dy())
+    die = placed.getDieArea()
+    die_width, die_height = microns(placed, die.dx()), microns(placed, die.dy())
+    # the outline fixed at RTL freeze, to the database unit
+    fixed_core = (float(settings["core_width"]), float(settings["core_height"]))
+    margin = float(settings["core_margin"])
+    fixed_die = (fixed_core[0] + 2 * margin, fixed_core[1] + 2 * margin)
+    report.item("core outline", abs(width - fixed_core[0]) < 0.001 and abs(height - fixed_core[1]) < 0.001,
+                f"{width:.3f} x {height:.3f} um (fixed at {fixed_core[0]:.3f} x {fixed_core[1]:.3f})")
+    report.item("die outline", abs(die_width - fixed_die[0]) < 0.001 and abs(die_height - fixed_die[1]) < 0.001,
+                f"{die_width:.3f} x {die_height:.3f} um = {die_width * die_height:.1f} um2 "
+                f"(fixed at {fixed_die[0]:.3f} x {fixed_die[1]:.3f})")
     aspect = width / height
     target = float(settings["core_aspect"])
     report.item("aspect", abs(aspect - target) <= TOLERANCE_ASPECT,
@@ -140,10 +151,13 @@ def check_macros(report, settings, block):
     if len(tags) == 2:
         boxes = [box(i) for i in tags]
         west = all(b[0] - core_left <= reach for b in boxes)
-        stacked = abs(boxes[0][1] - boxes[1][3]) <= halo and abs(boxes[1][3] - middle) <= 2.0
+        gap = float(settings["tag_buffer_gap"])
+        stacked = (abs(boxes[0][1] - boxes[1][3] - gap) <= 0.1
+                   and abs((boxes[0][1] + boxes[1][3]) / 2 - middle) <= 2.0)
         facing = all(pin_edge(i) == "east" for i in tags)
         report.item("tag buffers", west and stacked and facing,
-                    f"west edge {west}, stacked at mid-height {stacked}, pins east {facing}")
+                    f"west edge {west}, stacked at mid-height with a {boxes[0][1] - boxes[1][3]:.2f} um "
+                    f"channel {stacked}, pins east {facing}")
 
     banks = sorted(groups["bank"], key=bank_index)
     if len(banks) == 4:
