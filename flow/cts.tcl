@@ -1,7 +1,7 @@
 # Clock tree, macros on the register tree, repair at both corners
 source flow/config.tcl
 read_db $build/place/$design.odb
-read_corner_libraries {SS FF}
+read_corner_libraries {SS TT FF}
 prepare_design
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_sdc constraints/func.sdc
@@ -251,6 +251,161 @@ foreach entry $macro_pins {
 }
 global_connect
 
+# Scan chains again, now by clock leaf. The scan stage stitched them by
+# place alone, so that neighbours on a chain often hung on leaves 100 ps
+# apart, and every such QN-to-SI link needed hold buffers (run route-2: 419
+# hold misses at FF, all on such links). Each flop now takes its leaf's
+# centre as its place, so that a chain walks through a leaf's registers
+# before it moves to the next leaf. Chain lengths and the serpentine of the
+# scan stage (up the left half of a strip, down its right half) stay.
+proc leaf_centre {net} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    incr count
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc scan_signal_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not connected"
+  }
+  return $net
+}
+
+# every scan flop with its leaf, and the buffers that placement put on the
+# old links, to be taken out once the links are gone
+set flops {}
+set centres [dict create]
+set link_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set leaf [scan_signal_net [$inst findITerm CLK]]
+  set leaf_name [$leaf getName]
+  if {![dict exists $centres $leaf_name]} {
+    dict set centres $leaf_name [leaf_centre $leaf]
+  }
+  lassign [dict get $centres $leaf_name] centre_x centre_y
+  set box [$inst getBBox]
+  lappend flops [list $centre_x $centre_y $leaf_name [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  # trace SI back through the buffers of the old link, short of a port buffer
+  set net [scan_signal_net [$inst findITerm SI]]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set driver_inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$driver_inst getMaster] getName]]} break
+    set input_net [[$driver_inst findITerm A] getNet]
+    if {[llength [$input_net getBTerms]] > 0} break
+    lappend link_buffers [$driver_inst getName]
+    set net $input_net
+  }
+  [$inst findITerm SI] disconnect
+}
+puts "cts: [llength $flops] scan flops on [dict size $centres] clock leaves"
+
+proc leaf_serpentine {flops band upward} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop centre_x centre_y leaf x y
+    set row [expr {$centre_y / $band}]
+    set sign [expr {$row % 2 ? -1 : 1}]
+    lappend keyed [list $row [expr {$sign * $centre_x}] $leaf [expr {$sign * $x}] $y $flop]
+  }
+  set order [expr {$upward ? "-increasing" : "-decreasing"}]
+  set keyed [lsort -integer -index 4 $keyed]
+  set keyed [lsort -integer -index 3 $keyed]
+  set keyed [lsort -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer $order -index 0 $keyed]
+  return [lmap entry $keyed {lindex $entry 5}]
+}
+
+# strips by leaf centre, then by the flop's own place
+set flops [lsort -integer -index 3 $flops]
+set flops [lsort -index 2 $flops]
+set flops [lsort -integer -index 0 $flops]
+set band [expr {round(8 * $row_height * $units)}]
+set total [llength $flops]
+set leaf_changes 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $total / $scan_chains}]
+  set last [expr {($chain + 1) * $total / $scan_chains - 1}]
+  set strip [lrange $flops $first $last]
+  set half [expr {[llength $strip] / 2}]
+  set ordered [concat [leaf_serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1] \
+                      [leaf_serpentine [lrange $strip $half end] $band 0]]
+  # from the scan input's port buffer, where there is one
+  set previous [scan_signal_net [$block findBTerm "scan_in\[$chain\]"]]
+  foreach iterm [$previous getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set previous [scan_signal_net [$inst findITerm Y]]
+    }
+  }
+  set previous_leaf ""
+  foreach flop $ordered {
+    set inst [lindex $flop 5]
+    [$inst findITerm SI] connect $previous
+    set previous [scan_signal_net [$inst findITerm QN]]
+    if {[lindex $flop 2] ne $previous_leaf} {
+      incr leaf_changes
+      set previous_leaf [lindex $flop 2]
+    }
+  }
+  # to the scan output's port buffer, where there is one
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set driver [[$scan_out getNet] getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    $input disconnect
+    $input connect $previous
+  } else {
+    $scan_out disconnect
+    $scan_out connect $previous
+  }
+  puts "cts: chain $chain has [llength $ordered] flops"
+}
+puts "cts: $leaf_changes changes of clock leaf along the chains"
+
+# buffers left driving nothing
+set removed_buffers 0
+set removing 1
+while {$removing} {
+  set removing 0
+  foreach name [lsort -unique $link_buffers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed_buffers
+      set removing 1
+    }
+  }
+}
+# nets left with a driver and no load
+set removed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr removed_nets
+  }
+}
+puts "cts: $removed_buffers buffers of the old links taken out, $removed_nets empty nets"
+
 estimate_parasitics -placement
 report_clock_skew
 detailed_placement
@@ -270,8 +425,12 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+set cells_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
+puts "cts: [expr {$cells_setup - $cells_before}] cells from setup repair, [expr {[llength [$block getInsts]] - $cells_setup}] from hold repair"
+report_hold_buffers cts
 detailed_placement
 optimize_mirroring
 check_placement

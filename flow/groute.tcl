@@ -1,7 +1,7 @@
 # Global route, with repair on its parasitics
 source flow/config.tcl
 read_db $build/cts/$design.odb
-read_corner_libraries {SS FF}
+read_corner_libraries {SS TT FF}
 prepare_design
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -27,9 +27,15 @@ report_worst_slack -min
 
 # repair on global-route parasitics, legalised and rerouted incrementally
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set cells_design [llength [$block getInsts]]
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
+set cells_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
+puts "groute: [expr {$cells_design - $cells_before}] cells from electrical repair, [expr {$cells_setup - $cells_design}] from setup repair, [expr {[llength [$block getInsts]] - $cells_setup}] from hold repair"
+report_hold_buffers groute
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute/congestion_repair.rpt
 check_placement

@@ -17,9 +17,9 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -timing_driven_net_reweight_overflow $place_timing_overflow \
   -density $place_density -pad_left $place_pad -pad_right $place_pad
 
-# electrical repair
+# electrical repair, with the margin below the Liberty limits
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # legal placement
 detailed_placement

@@ -1,7 +1,7 @@
 # Detailed route on the global route's guides
 source flow/config.tcl
 read_db $build/groute/$design.odb
-read_corner_libraries {SS FF}
+read_corner_libraries {SS TT FF}
 prepare_design
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
