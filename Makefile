@@ -116,13 +116,24 @@ eco_inputs := flow/config.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/route/v
 $(BUILD)/eco/inputs.sha: $(eco_inputs) FORCE
 	$(record_inputs)
 
+# A try whose router stops with DRT-1231 (a pin without access point) gives
+# its pins to the next try, which removes their nets' wires as well; three
+# tries at most. The log is complete only once the session has ended.
 $(BUILD)/eco/vit.odb: $(BUILD)/eco/inputs.sha
-	$(call run_openroad,eco,8)
+	@rm -f $(@D)/access_pins.txt
+	@for try in 1 2 3; do \
+	  if $(call run_openroad,eco,8); then exit 0; fi; \
+	  cp $(@D)/eco.log $(@D)/eco_try$$try.log; \
+	  pins=$$(sed -n 's/.*DRT-1231\][^/]* \([^ ]*\/[^ ]*\) .*/\1/p' $(@D)/eco.log); \
+	  if [ -z "$$pins" ]; then echo "eco: try $$try failed without DRT-1231"; exit 1; fi; \
+	  echo "eco: try $$try stopped with DRT-1231 at $$pins"; \
+	  echo "$$pins" >>$(@D)/access_pins.txt; \
+	done; exit 1
 
 eco: $(BUILD)/eco/vit.odb
 
 # fill, final database, GDS and hand-off views
-finish_inputs := flow/config.tcl flow/finish.tcl $(BUILD)/route/vit.odb
+finish_inputs := flow/config.tcl flow/finish.tcl $(BUILD)/eco/vit.odb
 
 $(BUILD)/final/inputs.sha: $(finish_inputs) FORCE
 	$(record_inputs)
@@ -192,10 +203,13 @@ FORCE:
 # Own measurements of the targets that signoff does not judge. Each script
 # exits non-zero on a miss or when it cannot run; make -k runs them all.
 .PHONY: measure clock-gating vt-share utilization fourstate scan-shift power clock-tree flat-timing hit-latency
+.PHONY: handoff-power views-check
 
 MEASURE_STAGE ?= place
 POWER_NETLIST ?= $(BUILD)/synth/vit.v
 POWER_SPEF ?=
+POWER_OUT ?= $(BUILD)/power
+POWER_WORK ?= $(BUILD)/power/sim
 
 measure: clock-gating vt-share utilization fourstate scan-shift power clock-tree flat-timing hit-latency
 
@@ -215,8 +229,18 @@ fourstate:
 scan-shift: $(BUILD)/$(MEASURE_STAGE)/vit.odb
 	$(PYTHON) scripts/scan_shift.py $(BUILD)/$(MEASURE_STAGE)/vit.v --work $(BUILD)/scan_shift
 
+# Idle, partial and full load at SS, which the limits hold, and TT. With
+# POWER_SPEF (CORNER=FILE for each corner) every corner must have its wires.
 power: $(POWER_NETLIST)
-	$(PYTHON) scripts/power.py $< $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --out $(BUILD)/power
+	$(PYTHON) scripts/power.py $< --corners SS TT $(if $(POWER_SPEF),--spef $(POWER_SPEF) --extracted) \
+	  --out $(POWER_OUT) --work $(POWER_WORK)
+
+# the hand-off power reports of the final block, each beside its activity
+handoff_power := POWER_NETLIST=$(BUILD)/final/vit.v POWER_OUT=$(BUILD)/handoff/power \
+  POWER_SPEF="SS=$(BUILD)/views/vit_SS.spef TT=$(BUILD)/views/vit_TT.spef"
+
+handoff-power:
+	$(MAKE) power $(handoff_power)
 
 # clock tree at every corner, with estimated parasitics unless TREE_SPEF
 # names one file or CORNER=FILE for each corner
@@ -233,6 +257,12 @@ flat-timing: $(BUILD)/final/vit.v $(BUILD)/views/vit_SS.spef $(BUILD)/views/vit_
 # hit latency in the bench runs
 hit-latency:
 	$(PYTHON) scripts/hit_latency.py --work $(BUILD)/hit_latency
+
+# the hand-off views read back as chip integration reads them
+VIEWS_CHECK_OUT ?= $(BUILD)/views_check
+
+views-check:
+	$(LAYOUT_PYTHON) scripts/views_check.py $(BUILD)/views --out $(VIEWS_CHECK_OUT)
 
 # Verification, sign-off and CI
 .PHONY: ci ci-layout model-check model bench function early signoff
@@ -269,8 +299,7 @@ early: $(BUILD)/place/vit.odb
 # Every result from the checkout: the flow to GDS and the hand-off views, the
 # full sign-off run, and the own measurements on the final block. Both parts
 # run whatever the first says; the target fails if either does.
-final_measure := MEASURE_STAGE=final TREE_STAGE=final POWER_NETLIST=$(BUILD)/final/vit.v \
-  POWER_SPEF=$(BUILD)/views/vit_TT.spef \
+final_measure := MEASURE_STAGE=final TREE_STAGE=final $(handoff_power) \
   TREE_SPEF="SS=$(BUILD)/views/vit_SS.spef TT=$(BUILD)/views/vit_TT.spef FF=$(BUILD)/views/vit_FF.spef"
 
 signoff:

@@ -102,6 +102,25 @@ foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
   dict set touched $name 1
 }
 close $file
+# Pins that an earlier try of this stage's router found without an access
+# point (DRT-1231): their nets' wires go too. The router can lose the access
+# of a pin on an untouched net beside the patch (run route-2, first ECO tries:
+# u_param_cache.u_slots.tags[323]'s SE). The Makefile collects them from the
+# failed try's log and runs the stage again.
+set access_file $build/eco/access_pins.txt
+if {[file exists $access_file]} {
+  set file [open $access_file]
+  foreach pin_name [split [string trim [read $file]] "\n"] {
+    if {$pin_name eq ""} continue
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "pin $pin_name of $access_file is not in the design"
+    }
+    dict set touched [[$iterm getNet] getName] 1
+    puts "eco: net [[$iterm getNet] getName] of $pin_name rerouted for pin access"
+  }
+  close $file
+}
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -115,11 +134,13 @@ puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
 global_route -end_incremental
 check_placement
 
-# On route-2 this stops in the first pass with DRT-1231 (no access point)
-# at u_param_cache.u_slots.tags[323]'s SE pin, in both tries that reached it,
-# a pin on a net that the patch did not touch, beside row neighbours that did
-# not move.
-detailed_route -output_drc $build/eco/drc.rpt -drc_report_iter_step 10 -verbose 1
+# With nothing changed, the routed block passes through as it is.
+if {[llength $changed] == 0 && [dict size $touched] == 0} {
+  puts "eco: nothing to repair"
+  file copy -force $build/route/drc.rpt $build/eco/drc.rpt
+} else {
+  detailed_route -output_drc $build/eco/drc.rpt -drc_report_iter_step 10 -verbose 1
+}
 check_antennas
 write_checkpoint eco
 

@@ -1,6 +1,6 @@
 # Finish: fill, supplies and the final database
 source flow/config.tcl
-read_db $build/route/$design.odb
+read_db $build/eco/$design.odb
 
 # Fill cells hold nothing but the supply rails, so they can go into the
 # routed block. Decap cells are left out, because their M1 can break the
@@ -21,7 +21,7 @@ write_def $build/final/$design.def
 write_verilog -remove_cells $fill_cells $build/final/$design.v
 
 # KLayout reads the LEF paths of a technology file from the DEF's folder, so
-# we write the platform's file with this flow's LEF files, as absolute paths,
+# the platform's file is written again with this flow's LEF files, as absolute paths,
 # beside the DEF.
 set file [open $platform/KLayout/asap7.lyt]
 set technology [read $file]
