@@ -5,7 +5,7 @@ The varying iterator (``vit``) turns the primitive tags of a 32x32 tile into sha
 every covered 2x2 quad it evaluates each varying of the quad's primitive with perspective
 correction, and writes the results, packed by attribute, into a shader input buffer that a shader
 core reads. The GPU has four shader clusters with one iterator each. The block is hardened flat on
-ASAP7 at 1.0 GHz, with about 50,000 placed cells and eight SRAM macros. Its ports, packets, output
+ASAP7 at 1.0 GHz, with about 85,000 synthesized and 93,000 placed cells and eight SRAM macros. Its ports, packets, output
 words and reset edges are given in the varying iterator interface document, which belongs to this
 specification.
 
@@ -284,15 +284,79 @@ Every macro is single-port with one access per cycle, and its read data is regis
 the next cycle. The macros have a typical Liberty view only, so every timing and power figure that
 includes them is an estimate, and sign-off derates them by 10%. Their contents are never reset.
 
+Size
+----
+
+The block was first planned at about 50,000 placed cells. Synthesis of the frozen RTL gave 84,610
+cells (``build/vit/synth/vit.v``, ABC's buffers included) and the routed block of run route-2 had
+92,883 without taps. The function is unchanged, and the difference lies in three places. The
+arithmetic is mapped for delay at SS, with adders as Kogge-Stone trees and without the stock
+full-adder map, because the area-mapped adders missed 1 ns at SS. Every one of the 13,291 registers
+is a scan flop (``SDFHx1``), and the tree and timing repair add about 8,000 cells after synthesis
+(clock buffers, hold buffers and port buffers). The table gives each unit's share of the
+synthesized cells, with logic charged to the registers it feeds (``scripts/unit_cells.py`` on the
+synthesized netlist).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16
+
+   * - unit
+     - cells
+     - share
+     - area (um2)
+   * - parameter cache
+     - 15,765
+     - 18.6%
+     - 2,517
+   * - anchor
+     - 14,141
+     - 16.7%
+     - 1,892
+   * - each lane (four)
+     - 11,450 to 11,550
+     - 13.5 to 13.7%
+     - 1,471 to 1,481
+   * - writer
+     - 3,057
+     - 3.6%
+     - 453
+   * - tag walker
+     - 2,582
+     - 3.1%
+     - 458
+   * - read port
+     - 1,535
+     - 1.8%
+     - 231
+   * - tag input
+     - 433
+     - 0.5%
+     - 72
+   * - macro wrappers and top
+     - 1,032
+     - 1.2%
+     - 151
+   * - all
+     - 84,610
+     - 100%
+     - 11,685
+
+The four lanes and the anchor take 71% of the cells. Each lane has a W path and a V path, each with
+its own running sums and FP32 conversion. The W path adds the reciprocal (a table seed and one
+Newton-Raphson step) and the V path the perspective multiply. The anchor evaluates planes in 48-bit
+fixed point on two channels.
+
 Floorplan
 ---------
 
-The outline follows from the synthesized netlist at ``LANES = 4``: ``flow/floorplan.tcl`` sizes
-the core from the standard-cell area without ABC's buffers and the macros' area at 56%
-utilization and a width-to-height ratio of 1.6, on whole sites and row pairs, inside a 2.16 um
-margin. The first full synthesis (about 10,800 um2 of cells) gave a core of 243.05 x 151.74 um.
-The frozen RTL gives 11,267 um2 of cells and 9,831 um2 of macros, so a core of 245.54 x 153.36 um
-(37,656 um2) in a die of 249.86 x 157.68 um. The macros are placed by
+The outline was set from the netlist of the frozen RTL at ``LANES = 4``: 11,267 um2 of cells
+without ABC's buffers and 9,831 um2 of macros at 56% utilization and a width-to-height ratio of 1.6,
+on whole sites and row pairs, inside a 2.16 um margin. That gives a core of 245.538 x 153.36 um
+(4,547 sites by 284 row pairs, 37,656 um2) in a die of 249.858 x 157.68 um (39,398 um2). These
+figures are fixed in ``flow/config.tcl``, so that a permitted RTL change or another synthesis result
+does not move the die, and ``scripts/check_floorplan.py`` holds the placed block to them.
+The macros are placed by
 ``flow/floorplan.tcl``, which finds them by master and instance name and places them from the
 data flow.
 
@@ -303,13 +367,19 @@ data flow.
    * - macros
      - place
    * - TB0, TB1
-     - stacked at mid-height against the west edge, pins facing east to the tag input and walker
+     - stacked at mid-height against the west edge with a 2.16 um channel between them, pins
+       facing east to the tag input and walker
    * - PC0 to PC3
      - along the north edge west of centre, as two mirrored pairs whose pins face a 14.04 um
        channel that holds the fill and read registers and each pair's bank mux
    * - SB0, SB1
      - a mirrored pair at the east edge with a shared channel for the read port's registers, the
        writer west of it
+
+The tag buffers' pins run from 0.05 um above the bottom edge to 0.31 um below the top edge. When
+the two buffers abutted, the top pin of one and the bottom pin of the other stood 0.36 um apart, and
+one M4 wire into them broke the spacing rule in run route-2. The 2.16 um channel (two halos) keeps
+the pin columns apart and holds no rows.
 
 The west, north and east macros sit 4.32 um inside the core edge, which leaves a strip for the
 port buffers. Each macro has a 1.08 um halo and a 4.32 um soft keep-out in front of its pins for
