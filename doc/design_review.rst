@@ -3,8 +3,9 @@ Design review
 
 The review of the plan lists 17 findings, each a concrete case worked from the requirements and
 the plan alone, before design work. Cases 18 to 22 come from a second pass over the same two
-documents. Each row gives the failing case, its severity, the fix that the plan now carries, and the
-test or run that covers it. The result column is filled in from the run named in it.
+documents, and case 23 from checking the testbench's reset runs against the requirements. Each row
+gives the failing case, its severity, the fix that the plan or the interface document now carries,
+and the test or run that covers it. The result column is filled in from the run named in it.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +160,12 @@ test or run that covers it. The result column is filled in from the run named in
      - FP32 words wait one slot so that both formats write their first word at the same cycle.
      - RTL assertion in both formats; bench ``misses`` (FP16 primitives)
      - pass, 302 cycles in both formats
+   * - 23
+     - The bench reset the block only after a tile's last tag beat. Nothing tested a reset that
+       cuts a tile's tag beats, an R beat in the first cycle after reset on the ID of a read that
+       the reset forgot, or the shader payload and ``status_idle`` in the first cycles after reset.
+     - minor
+     - The interface document gives each port's behaviour during and after reset, and the bench
+       resets in each of those states and accesses every port in the first cycle after reset.
+     - bench ``reset`` (five resets), checks in every run
+     - pass at run bench-3

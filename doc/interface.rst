@@ -199,7 +199,8 @@ Shader port
 Words leave in the order in which they were written into a shader buffer. A task is a header
 followed by its data words. Tasks of different primitives may leave in any order, also across the
 two tiles in flight, but every task of a tile leaves before that tile's end record, and end records
-leave in tile order.
+leave in tile order. While ``sh_valid`` is low, ``sh_data``, ``sh_first`` and ``sh_last`` keep the
+values of the word last taken. The first edges of a reset are the only exception (see Reset).
 
 Task header:
 
@@ -292,8 +293,10 @@ Where requests meet
 Reset
 -----
 
-``rst_n`` must be held low for at least eight cycles. Let edge E0 be the first rising edge at which
-``rst_n`` is sampled low and E1 the first at which it is sampled high again.
+``rst_n`` is synchronous and must be held low for at least eight cycles. It is also the ARESETn of
+the L2 port, so the L2 subordinate is reset with the block and sends no beat of a read issued
+before the reset. Let edge E0 be the first rising edge at which ``rst_n`` is sampled low and E1 the
+first at which it is sampled high again.
 
 .. list-table::
    :header-rows: 1
@@ -305,13 +308,24 @@ Reset
      - low after E0; a beat presented at E0 is discarded. High in the cycle after E1, so a beat
        presented then is accepted at the next edge.
    * - ``l2_arvalid``, ``l2_rready``
-     - low after E0. Reads outstanding at E0 are forgotten.
+     - low after E0. Reads outstanding at E0 are forgotten, so a beat of one of them taken after
+       E1 counts as a beat with no outstanding read. It is dropped and sets ``status_error``.
    * - ``sh_valid``
      - low after E0; a word taken at E0 is lost. Low after E1 until new words are written.
+   * - ``sh_data``, ``sh_first``, ``sh_last``
+     - ``sh_first`` and ``sh_last`` are 0 from the second edge after E0, and ``sh_data`` may
+       change up to that edge. All three then keep their values until the first word after reset.
    * - ``status_idle``, ``status_error``
      - ``status_error`` is 0 from the edge after E0; ``status_idle`` is 1 from the second edge
-       after E1.
+       after E1, unless a tag beat has been taken since E1.
 
 The rest of the block resets from a registered copy of ``rst_n``, one edge later in both
-directions. Every clock gate is open while that copy is asserted, so units that were idle and gated
-reset too. The memories are not cleared; every record is refetched after reset.
+directions. No port therefore takes a transfer at an edge where the logic behind it is still in
+reset, because the first tag beat or R beat after reset is taken at the edge after E1 at the
+earliest. Every clock gate is open while that copy is asserted, so units that were idle and gated
+reset too.
+
+A reset drops every tile in flight (also one whose tag beats were cut off), every waiting task,
+every word not yet taken and every cached record. The parameter base and the record length return
+to their reset values, and the next tile has parity 0. The memories are not cleared, and every
+record is refetched after reset.

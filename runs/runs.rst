@@ -89,3 +89,5 @@ on the parasitics of the stage named. Cell counts and areas leave out taps and t
 Records: ``place-1.rst``, ``lane-count.rst`` (place-2 and its two-lane twin), ``place-3.rst``, ``place-4.rst``, ``route-1.rst``, ``route-2.rst``
 (with the full sign-off run, whose figures ``signoff.csv`` holds). place-5 is the parameter cache
 change that the cache's commit message describes (registered C2 miss and entered-slot mask).
+``bench-3.rst`` records a testbench run (mutant survivors, reset tests and the strips goal), which
+builds no layout and so has no row here.

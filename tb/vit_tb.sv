@@ -144,6 +144,15 @@ module vit_tb;
   bit seen_edge = 1'b0;
   bit check_ready_next = 1'b0;
   longint released_at = 0;
+  bit tile_since_reset = 1'b0;
+  bit tag_since_reset = 1'b0;
+  bit early_reported = 1'b0;
+
+  // shader payload while sh_valid is low
+  logic [129:0] sh_payload_before;
+  bit flags_cleared = 1'b0;
+  bit payload_reported = 1'b0;
+  bit flags_reported = 1'b0;
 
   // L2 subordinate
   logic [127:0] memory [logic [39:0]];
@@ -369,8 +378,11 @@ module vit_tb;
       error_seen = 1'b0;
       error_reported = 1'b0;
       missing_error_reported = 1'b0;
+      early_reported = 1'b0;
       probe_state = probe_state == 2 ? 1 : probe_state;
     end
+    tile_since_reset = 1'b0;
+    tag_since_reset = 1'b0;
     sh_hold = 1'b0;
     ar_hold = 1'b0;
     next_rvalid = 1'b0;
@@ -380,6 +392,7 @@ module vit_tb;
   // tag stream transfer
   task automatic tag_transfer();
     last_progress = cycle;
+    tag_since_reset = 1'b1;
     quiet_cycles = 0;
     if (tag_error_flag) begin
       note_error_event($sformatf("tag beat %h ctrl %0d", tag_data, tag_ctrl));
@@ -406,6 +419,7 @@ module vit_tb;
           end
           tile.started = 1'b1;
           tile.start_cycle = cycle;
+          tile_since_reset = 1'b1;
           last_tile_cycle = cycle;
           tile_beats = 0;
         end
@@ -706,6 +720,27 @@ module vit_tb;
       end
     end
 
+    // The payload keeps the word last taken while sh_valid is low. A reset may still change it up
+    // to E0 + 2, where the flags are cleared, and they stay 0 until the next word. A power-up from
+    // a random state needs that whole window, since a word may land at E0 + 2.
+    if (!rst_previous && low_edges >= 3) begin
+      flags_cleared = 1'b1;
+    end
+    if (sh_valid) begin
+      flags_cleared = 1'b0;
+    end
+    if (seen_edge && !sh_valid && !(!rst_previous && low_edges >= 1 && low_edges <= 3)
+        && {sh_first, sh_last, sh_data} !== sh_payload_before && !payload_reported) begin
+      payload_reported = 1'b1;
+      fail($sformatf("shader payload changed while sh_valid is low: first %0d last %0d data %h, before %0d %0d %h",
+                     sh_first, sh_last, sh_data, sh_payload_before[129], sh_payload_before[128], sh_payload_before[127:0]));
+    end
+    if (flags_cleared && (sh_first || sh_last) && !flags_reported) begin
+      flags_reported = 1'b1;
+      fail($sformatf("sh_first %0d sh_last %0d after reset before any word", sh_first, sh_last));
+    end
+    sh_payload_before = {sh_first, sh_last, sh_data};
+
     if (!rst_n) begin
       reset_edge();
       low_edges++;
@@ -717,6 +752,17 @@ module vit_tb;
       low_edges = 0;
       if (cycle - released_at >= 2 && $isunknown({tag_ready, status_idle, status_error, l2_arvalid, l2_rready, sh_valid})) begin
         fail("control output unknown after reset");
+      end
+
+      // status_idle from the second edge after reset ends, unless the tag stream has moved
+      if (cycle - released_at == 3 && !tag_since_reset && !status_idle) begin
+        fail("status_idle low at the second edge after reset with no tag transfer");
+      end
+
+      // no read and no word before the first tile after a reset
+      if (!tile_since_reset && (l2_arvalid || sh_valid) && !early_reported) begin
+        early_reported = 1'b1;
+        fail($sformatf("l2_arvalid %0d sh_valid %0d before any tile since reset", l2_arvalid, sh_valid));
       end
 
       // handshakes of this edge
@@ -794,6 +840,11 @@ module vit_tb;
     // shader port readiness
     sh_random = xorshift(sh_random);
     next_sh_ready = int'(sh_random % 100) < sh_ready_percent && cycle >= sh_stall_until;
+
+    // the shader is ready in the first cycle after every reset
+    if (seen_edge && rst_n && !rst_previous) begin
+      next_sh_ready = 1'b1;
+    end
 
     // watchdogs
     if (!finished && cycle > watchdog_cycles) begin

@@ -197,8 +197,10 @@ class Case:
             result.append((task, words))
         return result
 
-    def tile(self, tags, x, y, inserted=None):
-        """Registers the tile's expected words, then sends it; inserted maps a beat number to extra beats."""
+    def tile(self, tags, x, y, inserted=None, beats=256):
+        """Registers the tile's expected words, then sends it; inserted maps a beat number to extra beats.
+
+        With fewer beats the tile is cut short, to be dropped by a reset."""
         index = self.tiles
         tasks = self.expected(tags, x, y)
         self.lines.append(f"tile {index} {self.parity} {x} {y} {self.base:010x} {self.length} {self.epoch} {len(tasks)}")
@@ -206,7 +208,7 @@ class Case:
             self.lines.append(f"task {order} {len(words)}")
             self.lines.extend(f"w {word:032x}" for word in words)
         self.beat(packets.tile(x, y))
-        for number, beat in enumerate(packets.tile_beats(tags)):
+        for number, beat in enumerate(packets.tile_beats(tags)[:beats]):
             for extra, error in (inserted or {}).get(number, []):
                 self.beat(extra, error)
             self.beat(beat)
@@ -512,10 +514,12 @@ def reset_case():
     for tag in pool:
         case.store(tag, smooth_record(case.rng, 2, 0, (200.0, 200.0)))
 
-    # four reads outstanding, a TILE packet on the first reset edge
+    # four reads outstanding, a TILE packet on the first reset edge, and an R beat on the ID of one
+    # of those reads in the first cycle after reset
     case.tile(quads([(pool[i], i % 16, i // 16, 0xF) for i in range(24)]), 6, 6)
     case.command("wait reads 4")
     case.reset(10, 1)
+    case.command("spurious 0")
     case.tile(mesh(0x500), 6, 7)
     case.command("wait done 0")
 
@@ -540,6 +544,13 @@ def reset_case():
     case.reset(9, 1)
     case.option("sh_ready", 100)
     case.tile(mesh(0x508), 9, 9)
+    case.command("wait done 0")
+
+    # tag stream cut in the middle of a tile, with the tile before it still on the shader port
+    case.tile(mesh(0x500), 10, 9)
+    case.tile(mesh(0x508), 11, 9, beats=100)
+    case.reset(8, 1)
+    case.tile(mesh(0x508), 11, 9)
     return case
 
 
