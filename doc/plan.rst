@@ -169,6 +169,10 @@ hand-over: the writer and the read port both move one word per cycle, so each ti
 needs the other buffer it waits about one pipeline depth for the read port to empty it, roughly
 ten times per tile.
 
+At SS with 5% OCV, the 1,000 ps period less the flops' clock-to-output, setup and the 30 ps setup
+uncertainty leaves about 830 ps. Clock-path OCV and skew between gated branches take about 50 ps
+more, so every stage is sized for 750 ps of logic.
+
 Parameter cache ordering
 ------------------------
 
@@ -398,8 +402,9 @@ Scan
 ----
 
 Every flop is a scan flop (``SDFHx1``, whose QN output inverts along the chain). The flops are
-swapped in the database after the floorplan and stitched by placement into eight chains of 1,583
-or 1,584 flops after global placement. Every clock gate takes ``scan_en`` as its test enable.
+swapped in the database after the floorplan and stitched by placement into eight chains of 1,661
+or 1,662 flops after global placement, and stitched again by clock leaf once the tree is built
+(Clock tree). Every clock gate takes ``scan_en`` as its test enable.
 
 Clocks, reset and modes
 -----------------------
@@ -414,6 +419,108 @@ Full scan uses eight chains stitched by placement. Clock gating has three levels
 tag input and status, one gate for each unit and for each lane's two paths, and register gates
 inferred from enables. Every unit gate's enable comes from a flop, and the registered reset holds
 every gate open.
+
+Operand isolation
+-----------------
+
+The multipliers and wide adders of the anchor unit and the lanes are isolated by their operand
+registers. Every operand comes from a register that loads only for an entry of a live task and
+holds its value otherwise, so an array whose unit carries no work sees no new input, and no AND
+gate sits in front of it on the critical paths. The stage registers inside each block load on the
+valid bits of their path, and each path runs on its own clock gate, which stays open from the cycle
+after an entry until the path is empty. The table names the registers that hold each block's
+operands and the valid bit or event that loads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 32 46
+
+   * - block
+     - multipliers and wide adders
+     - operand registers (loaded by)
+   * - lane ``u_multiply``
+     - 24 x 24 Booth multiply, 48-bit adder, rounding increment
+     - ``v_delay[7]`` and ``v_stage_entry[7]`` (``v_valid[6]``), which selects the w store entry;
+       then ``pair_1`` (``v_valid[7]``) and ``fraction_2`` (``v_valid[8]``)
+   * - lane ``u_reciprocal``
+     - 17-bit seed adder, 24 x 17 and 17 x 17 Booth multiplies, 27-bit and 47-bit adders
+     - ``u_w_convert.result`` (``w_valid[2]``), then ``fraction_0`` and ``seed_0`` (``w_valid[3]``),
+       ``error_pair_1`` (``w_valid[4]``), ``seed_2`` and ``correction_2`` (``w_valid[5]``),
+       ``estimate_pair_3`` (``w_valid[6]``)
+   * - lane ``u_w_accumulator``, ``u_v_accumulator``
+     - 48-bit adder of the running sum and the step
+     - ``running`` (the channel's valid) and the anchor channel's ``out_step`` (the plane's first
+       entry)
+   * - lane ``u_w_convert``, ``u_v_convert``
+     - 48-bit increment of the magnitude
+     - the accumulator's ``running``, then ``magnitude_q`` (``w_summed`` or ``v_summed``)
+   * - anchor ``u_align``
+     - mantissa times tile position (two 24 x 7 AND arrays and compressors), 46-bit and 34-bit
+       negation adders
+     - ``first_mantissa`` (``plane_valid``) with the tile position of the task's parity,
+       ``second_offset`` (``first_valid``), ``third_gradient`` (``second_valid``)
+   * - anchor ``u_w_channel``, ``u_v_channel``
+     - mantissa times quad position (two 24 x 4 AND arrays), two 37-bit adders, four 48-bit anchor
+       adders
+     - ``plane_mantissa`` (the plane's acceptance), ``position``, ``e1_product`` and ``e2_base``
+       (run-start entries only), ``e2_gradient`` (the plane's first entry)
+
+Two inputs can change while their block does no work. The multiplicand is read from the w store
+through a select, and the W path writes that store one task ahead of the V path, so a write into
+the selected entry switches the multiplier's first stage without loading a result. The tile
+position of ``u_align`` comes from the tag input and changes with every TILE packet. Both happen
+only while tiles are in flight, so neither costs power at idle.
+
+The power reports show the effect by block. At idle (3,000 cycles of the bench's ``idle`` run)
+none of the 13,291 flops changes its output, the gated clocks of the anchor and of both lane paths
+have no edge, and every multiplier and wide adder draws no dynamic power. The table gives the
+dynamic power (internal and switching) at SS from ``scripts/power.py`` on the placed netlist of
+the current flow, with parasitics estimated from placement (``estimate_parasitics -placement``) and
+no clock tree yet, so the figures are estimates. The lane figures add up the four lanes. The lanes'
+own control flops on the free-running clock draw another 10.4 uW at idle, all of it in their clock
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - block (dynamic power at SS)
+     - idle (uW)
+     - partial (uW)
+     - full (uW)
+   * - ``u_multiply``, four lanes
+     - 0.0
+     - 1,110.7
+     - 4,854.4
+   * - ``u_reciprocal``, four lanes
+     - 0.0
+     - 840.9
+     - 908.5
+   * - ``u_v_accumulator`` and ``u_v_convert``, four lanes
+     - 0.0
+     - 430.8
+     - 1,863.8
+   * - ``u_w_accumulator`` and ``u_w_convert``, four lanes
+     - 0.0
+     - 205.2
+     - 218.3
+   * - ``u_anchor.u_align``
+     - 0.0
+     - 67.4
+     - 217.5
+   * - ``u_anchor.u_v_channel``
+     - 0.0
+     - 201.4
+     - 966.7
+   * - ``u_anchor.u_w_channel``
+     - 0.0
+     - 107.0
+     - 178.6
+
+At partial load (two varyings) the lanes' V-path blocks draw 23% of their full-load power and the
+W-path blocks 93 to 94%, since the W path works once per quad of a task whatever the number of
+varyings. The hand-off reports (``make handoff-power``) give the same table for the routed block,
+and the figures here are to be replaced from the closing run.
 
 Clock tree
 ----------
@@ -438,9 +545,44 @@ pin and its clock input. Four steps follow the tree builder:
   so that neither the branch nor the pin sees the wire between them. An early macro clock helps
   the 50 ps hold of the macro inputs and the setup of the read data.
 
-Repair follows with the constraints read again once the tree is built, setup at SS and hold at FF
-in one session with both corners loaded. The SRAM views are typical only, so the macros' arrival
-and hold figures are estimates.
+Repair follows with the constraints read again once the tree is built, with SS, TT and FF loaded
+in one session. Hold is repaired at all three, because the scan flops' ``SI`` hold checks at SS and
+TT are not covered by FF's. The SRAM views are typical only, so the macros' arrival and hold
+figures are estimates.
+
+After the tree is built, the scan chains are stitched again by clock leaf. Each flop takes the
+centre of its leaf's registers as its place, so that a chain passes through all registers of one
+leaf before it moves to the next, and a ``QN`` to ``SI`` link sees the skew between two leaves only
+once for each leaf. The chain lengths and the serpentine of the scan stage stay.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets follow from the outline and the three gate levels. The clock pin is in the middle of
+the south edge, and the farthest register is about 280 um away. With ``BUFx12`` and ``BUFx16f``
+repeaters on M5 about every 60 um, each stage takes about 25 ps at SS, so the trunk reaches any
+unit gate in about 125 ps. A unit gate and a register gate (``ICGx4``) below it each add about
+45 ps, and the subtree root below each gate about 25 ps. The leaf clusters (12 registers within
+30 um) add one or two levels of about 25 ps. A register behind two gates is therefore clocked
+about 315 ps after the pin, and the ungated registers are delayed to match. The macros are clocked
+50 ps ahead of the registers' mean.
+
+The plan sets aside about 50 ps of the SS period for clock-path OCV and skew between gated branches
+(Pipeline and schedule). With 350 ps of insertion and a common trunk of about 125 ps, the 5% derate
+on each side of the 225 ps that two registers do not share costs about 22 ps. The targets are
+therefore a mean register insertion delay of at most 350 ps at SS and a register skew of at most
+50 ps at SS. ``make clock-tree`` measures both, with the port-register offset and the clock slew.
+
+The tree that ``flow/cts.tcl`` builds misses both. On the closing run's tree stage (estimated
+wires) the registers were clocked 471.9 to 600.4 ps after the pin at SS (mean 526.8 ps, skew
+128.5 ps). The cause is in the root tree: the builder pads every branch of it with ``BUFx16f``
+delay buffers so that each root sink (a unit gate, an ungated leaf or a macro buffer) matches the
+deepest gated subtree below any sink. Traced paths carry 9 and 16 such buffers, about 20 ps each,
+ahead of their unit gate. These buffers toggle in every load and cost about 1 mW. A trial with
+``-no_insertion_delay`` (the builder leaves the gated subtrees unbalanced) cut the mean to 428.6 ps
+but spread the registers over 441 ps, and hold repair then took 9,369 buffers against 4,495, with
+setup at -82 ps after repair. Balancing the subtrees below the unit gates, so that the root sees
+sinks of nearly equal delay, is the change that the reports point to, and it is not yet made.
 
 RTL freeze
 ----------

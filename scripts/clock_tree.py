@@ -12,6 +12,9 @@ SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(SCRIPTS)
 
 SLEW_LIMIT_PS = 60.0
+# insertion and skew of the registers at SS, derived in the plan (Clock tree)
+INSERTION_LIMIT_PS = 350.0
+SKEW_LIMIT_PS = 50.0
 PORT_SHARE = 0.05
 PORT_LEAST_PS = 30.0
 
@@ -134,6 +137,13 @@ def main():
                 low, mean, high, skew = summary([sink["latency"] for sink in group.values()])
                 print(f"{corner:<7} {label:<15} {len(group):>6} {low:>8.1f} {mean:>8.1f} {high:>8.1f} {skew:>8.1f}")
 
+        if corner == "SS":
+            low, mean, high, skew = summary([sink["latency"] for sink in registers.values()])
+            if mean > INSERTION_LIMIT_PS:
+                failures.append(f"SS: register insertion delay {mean:.1f} ps (mean), over {INSERTION_LIMIT_PS:g} ps")
+            if skew > SKEW_LIMIT_PS:
+                failures.append(f"SS: register skew {skew:.1f} ps ({low:.1f} to {high:.1f}), over {SKEW_LIMIT_PS:g} ps")
+
         # port registers and slew
         mean = statistics.mean(sink["latency"] for sink in registers.values())
         allowed = max(PORT_SHARE * facts["period"], PORT_LEAST_PS)
@@ -169,6 +179,8 @@ def main():
     print("Insertion delay is the mean of the early and late arrival of the rising edge at each clock pin.")
     print(f"Port registers are held to the larger of {100 * PORT_SHARE:g}% of the period and {PORT_LEAST_PS:g} ps "
           f"around the registers' mean, and the clock slew to {SLEW_LIMIT_PS:g} ps at TT.")
+    print(f"At SS the registers' mean insertion delay is held to {INSERTION_LIMIT_PS:g} ps and their skew to "
+          f"{SKEW_LIMIT_PS:g} ps.")
     print("The macros have a typical view only, so their clock pins' figures are estimates.")
     print(f"run time {time.time() - started:.0f} s")
     print()
