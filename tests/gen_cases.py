@@ -418,7 +418,58 @@ def replay():
         case.store(tag, smooth_record(case.rng, 1, int(tag & 1), (64.0, 64.0), planes=2))
     case.tile(quads([(tag, i % 16, i // 16, 0xF) for i, tag in enumerate(many)]), 2, 1)
     case.tile(quads([(tag, i % 16, i // 16, 0x9) for i, tag in enumerate(many[:48])]), 2, 2)
+    case.command("wait done 0")
+    victim_lap(case)
     return case
+
+
+def victim_lap(case):
+    """Brings the victim pointer round to the ready slot of a task that still waits in the queue."""
+    case.reset()
+    case.option("unique_fetch", 1)
+    case.option("latency", 40)
+    case.set_length(4)
+    resident = list(range(0x900, 0x940))
+    shared = 0x940
+    waiting = list(range(0x941, 0x94F))
+    fresh = list(range(0x950, 0x95C))
+    for tag in resident:
+        case.store(tag, smooth_record(case.rng, 1, 0, (64.0, 64.0), planes=4))
+    for tag in [shared] + waiting + fresh:
+        case.store(tag, smooth_record(case.rng, int(case.rng.integers(1, 4)), int(tag & 1), (64.0, 64.0), planes=4))
+
+    # every slot filled in order, resident[i] in slot i, with the pointer back on slot 0
+    case.tile(quads([(tag, i % 16, i // 16, 0xF) for i, tag in enumerate(resident)]), 4, 1)
+    case.command("wait done 0")
+
+    # A miss between hits on the two slots at the pointer moves the pointer by three slots. The
+    # first hit's slot is pinned while the hit is in C2 and the sequencer, the miss skips the slot
+    # that the second hit matches in C1, and then takes the third. The walker hands a task on four
+    # primitives after its own quad, so the eight empty quads in a group hold back the first hit of
+    # the group before it. That hit then reaches C2 once the start interval of the hit ahead of it
+    # is over and starts in the cycle it enters, which the skip needs.
+    spacer = [None] * 8
+    first = [shared]
+    for group in range(14):
+        first += [resident[3 * group + 1]] + spacer + [waiting[group], resident[3 * group + 2]]
+
+    # The shared primitive's second task is queued while its fill is out, and the fill ends about
+    # 80 cycles later. The queue then empties down to the last miss, whose fill takes 600 cycles,
+    # and the second task waits behind it with its slot ready. The spacer and the four hits at the
+    # end carry the last group out of the walker in time.
+    first += [shared] + spacer + [resident[1], resident[2], resident[4], resident[5]]
+    case.slow(shared, 230)
+    case.slow(waiting[-1], 600)
+    case.tile(quads([(tag, i % 16, i // 16, 0xF) for i, tag in enumerate(first) if tag is not None]), 4, 2)
+
+    # The 80 empty quads leave time for the queue to empty. The groups then move the pointer from
+    # slot 43 to slot 63, so the next fresh miss finds slot 0 just after the pointer, pinned only
+    # by the waiting task, and must take slot 1.
+    second = [None] * 80
+    for group in range(7):
+        second += [resident[43 + 3 * group]] + spacer + [fresh[group], resident[44 + 3 * group]]
+    second += [fresh[7]] + spacer + fresh[8:]
+    case.tile(quads([(tag, i % 16, i // 16, 0xF) for i, tag in enumerate(second) if tag is not None]), 4, 3)
 
 
 def backpressure():
