@@ -85,9 +85,18 @@ on the parasitics of the stage named. Cell counts and areas leave out taps and t
      - 1 (detailed router and sign-off)
      - 92,883 (99,261 with taps)
      - 13,910
+   * - route-3
+     - detailed route, running
+     - -168.1 (global route)
+     - -3.60
+     - -86.7
+     - 0
+     - 26,871 after the first pass
+     - 91,674
+     - not recorded
 
 Records: ``place-1.rst``, ``lane-count.rst`` (place-2 and its two-lane twin), ``place-3.rst``, ``place-4.rst``, ``route-1.rst``, ``route-2.rst``
-(with the full sign-off run, whose figures ``signoff.csv`` holds). place-5 is the parameter cache
+(with the full sign-off run, whose figures ``signoff.csv`` holds), ``route-3.rst`` (the closing run, through global route). place-5 is the parameter cache
 change that the cache's commit message describes (registered C2 miss and entered-slot mask).
 ``bench-3.rst`` records a testbench run (mutant survivors, reset tests and the strips goal), which
 builds no layout and so has no row here.
