@@ -10,16 +10,16 @@ levels of clock gating.
 
 ![routed block](runs/route-2.png)
 
-The block is **not signed off**. It has been taken through the whole flow to GDS (run route-2), and
-the full `signoff` run on it ends in SIGNOFF FAIL: 24 checks pass, and slack, electrical, routing
-and gatesim fail. The setup, hold and slew misses and the one routing violation are to be repaired
-by the ECO stage (`make eco`, `flow/eco.tcl`) on the routed block, which has not yet run to the end:
-its router stops with DRT-1231 at one scan flop's pin (`runs/route-2.rst`). The gatesim miss was a
-reset fault in the RTL, fixed at commit dfc4f0a, whose layout is the next run. Every open item
-stands in `signoff/pending` with its figure. The RTL is frozen (below). The figures come from the
-route-2 run of the RTL of commit 0ca1fba with the flow as committed at e8f60f4 and the constant-
-output list that followed it; the macros have a typical Liberty view only, so every timing and power
-figure that includes them is an estimate.
+The block is **not signed off**. The best routed block is still that of run route-2 (RTL of commit
+0ca1fba, flow of e8f60f4), whose full `signoff` run ended in SIGNOFF FAIL: 24 checks passed, and
+slack, electrical, routing and gatesim failed. Each miss has a change in the flow since then (run
+record `runs/route-3.rst`): a channel between the stacked tag buffers, scan chains stitched by clock
+leaf after the tree, hold repair at SS, TT and FF, setup and slew margins derived from route-2, and
+an ECO stage that reruns on a router's DRT-1231. The gatesim miss was a reset fault in the RTL, fixed
+at commit dfc4f0a. The closing run with all of these (route-3, `make signoff` from a clean clone of
+352ae95) had reached detailed routing when this was written, so its routed and sign-off figures are
+not here yet. Every open item stands in `signoff/pending` with its best figure. The macros have a
+typical Liberty view only, so every timing and power figure that includes them is an estimate.
 
 ## Targets and results
 
@@ -29,8 +29,9 @@ figure that includes them is an estimate.
 | hold at SS, TT, FF | slack at least 0 | -2.5, -7.0, -11.4 ps, scan QN to SI paths (missed) | full `signoff`, run route-2 |
 | slew | 320 ps (Liberty) | 39 pins over at SS, worst 419.8 ps (missed) | full `signoff`, run route-2 |
 | routing, DRC, LVS | clean | 1 M4 spacing violation (missed); DRC deck and LVS pass | full `signoff`, run route-2 |
+| die area, fixed at RTL freeze | 39,390 to 39,400 um2 | 39,397.6 um2 (249.858 x 157.68 um) | `make check-floorplan`, run route-3 |
 | cycles per tile, four full tiles, eight FP32 varyings | at most 2,600 | 2,493.75 | bench `workload`, full `signoff`, run route-2 |
-| cycles per tile, eight vertical strips | at most 2,600 | 2,272.25 | bench `strips`, full `signoff`, run route-2 |
+| cycles per tile, eight vertical strips | at most 2,600 | 2,272.25 | bench `strips`, `signoff --only bench,goals`, run bench-3 |
 | hit latency, run formed to first shader-buffer write | at most 28 cycles | 24, FP32 and FP16 | `make hit-latency`, RTL assertion |
 | flops behind clock gates | at least 92% | 99.46% | `make clock-gating`, run route-2 |
 | SLVT share of cells | at most 32% | 0.02% | `make vt-share`, run route-2 |
@@ -40,10 +41,11 @@ figure that includes them is an estimate.
 | total power, workload | | 77.62 mW at TT, 51.11 mW of it in the macros (estimate) | full `signoff`, run route-2 |
 | static IR drop per rail | at most 3% | VSS 2.86%, VDD 2.61% | full `signoff`, run route-2 |
 | clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | 46.6 ps (SS), 40.9 ps | `make clock-tree`, run route-2 |
+| clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 448.9 ps, 121.3 ps (missed) | `make clock-tree`, run route-2 |
 | flat timing of the one level, every mode and corner | slack at least 0 | as sign-off's: setup -34.1 ps at SS, hold -11.4 ps at FF (missed) | `make flat-timing`, run route-2 |
 | reciprocal monotonic, within one ulp | | yes, 0.52 ulp worst | `make model-check` |
-| bench mutants caught | 85% of all, 70% of control | 90%, 95% (four survivors listed in runs/route-2.rst) | full `signoff`, run route-2 |
-| line and branch coverage | 90% | 100%, 100% | full `signoff`, run route-2 |
+| bench mutants caught | 85% of all, 70% of control | 96.7%, 95% (two survivors, argued in runs/bench-3.rst) | `signoff --only ...,mutants`, run bench-4 |
+| line and branch coverage | 90% | 100%, 100% | `signoff --only ...,coverage`, run bench-4 |
 
 ## RTL freeze
 
