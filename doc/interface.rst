@@ -152,8 +152,8 @@ State set through the tag stream
      - LENGTH
    * - tile x, tile y
      - 7 + 7
-     - 0
-     - TILE, one pair for each tile in flight
+     - none
+     - TILE, one pair for each tile in flight, which loads it before any word of its tile uses it
    * - status error
      - 1
      - 0
