@@ -95,6 +95,45 @@ paths, mostly on the clock, and the repair at global route does not hold once th
 rerouted. The detailed route's extraction will say which estimate was right. What was not checked
 is whether route-2 had the same gap before its repair, since its log kept only the final figures.
 
+The compare stage's placement was read from the global-route database (flop locations by name).
+The slot array's 1,024 tag flops lie at x = 2 to 50 um and y = 85 to 155 um, beside the tag
+buffers, and the eight tag copies sit among them, so the 64-way compare itself is compact. Its
+results leave that area: the free-slot flags (``unpinned``) spread over x = 13 to 123 um, the
+replay queue's slots lie at x = 123 to 169 um, and ``c2_varyings``, the endpoint of route-2's worst
+path from ``g_tag_copy[3]``, at x = 76 to 165 um next to the plane banks. Both worst paths
+therefore cross about 100 um of the north half after the compare. Keeping the compare's second
+stage (C2) and the free-slot search beside the slot array, by a region or by registers on the way,
+is the placement change that these paths point to. It is not yet made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 29 29
+
+   * - flops
+     - count
+     - x (um)
+     - y (um)
+   * - slot tags
+     - 1,024
+     - 2.3 to 50.3
+     - 84.5 to 155.2
+   * - tag copies 0 to 7
+     - 128
+     - 7.1 to 45.1
+     - 84.2 to 149.3
+   * - ``unpinned``
+     - 64
+     - 13.0 to 122.8
+     - 135.0 to 155.0
+   * - replay queue slots
+     - 96
+     - 123.1 to 168.8
+     - 131.8 to 152.8
+   * - ``c2_varyings``
+     - 4
+     - 76.2 to 165.3
+     - 133.1 to 140.7
+
 Clock tree
 ----------
 
