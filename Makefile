@@ -307,6 +307,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run signoff/vit.toml -j $(JOBS) --out build/signoff/full || status=1; \
 	$(MAKE) -k measure $(final_measure) || status=1; \
+	$(MAKE) views-check || status=1; \
 	exit $$status
 
 ci-layout:

@@ -13,6 +13,9 @@ read_sdc $::env(POWER_SDC)
 
 if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
+  puts "POWER parasitics begin"
+  report_parasitic_annotation -report_unannotated
+  puts "POWER parasitics end"
 }
 
 # Without a tree each clock gate drives its whole register group, and OpenSTA
