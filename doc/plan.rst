@@ -474,10 +474,10 @@ only while tiles are in flight, so neither costs power at idle.
 The power reports show the effect by block. At idle (3,000 cycles of the bench's ``idle`` run)
 none of the 13,291 flops changes its output, the gated clocks of the anchor and of both lane paths
 have no edge, and every multiplier and wide adder draws no dynamic power. The table gives the
-dynamic power (internal and switching) at SS from ``scripts/power.py`` on the placed netlist of
-the current flow, with parasitics estimated from placement (``estimate_parasitics -placement``) and
-no clock tree yet, so the figures are estimates. The lane figures add up the four lanes. The lanes'
-own control flops on the free-running clock draw another 10.4 uW at idle, all of it in their clock
+dynamic power (internal and switching) at SS from ``scripts/power.py`` on the netlist of the clock
+tree stage of the current flow, with parasitics estimated from placement (``estimate_parasitics
+-placement``), so the figures are estimates. The lane figures add up the four lanes. The lanes' own
+control flops on the free-running clock draw another 10.3 uW at idle, all of it in their clock
 pins.
 
 .. list-table::
@@ -490,35 +490,35 @@ pins.
      - full (uW)
    * - ``u_multiply``, four lanes
      - 0.0
-     - 1,110.7
-     - 4,854.4
+     - 1,109.8
+     - 4,850.3
    * - ``u_reciprocal``, four lanes
      - 0.0
-     - 840.9
-     - 908.5
+     - 841.2
+     - 909.7
    * - ``u_v_accumulator`` and ``u_v_convert``, four lanes
      - 0.0
-     - 430.8
-     - 1,863.8
+     - 448.0
+     - 1,941.8
    * - ``u_w_accumulator`` and ``u_w_convert``, four lanes
      - 0.0
-     - 205.2
-     - 218.3
+     - 215.5
+     - 232.2
    * - ``u_anchor.u_align``
      - 0.0
-     - 67.4
-     - 217.5
+     - 70.8
+     - 229.6
    * - ``u_anchor.u_v_channel``
      - 0.0
-     - 201.4
-     - 966.7
+     - 202.5
+     - 969.8
    * - ``u_anchor.u_w_channel``
      - 0.0
-     - 107.0
-     - 178.6
+     - 107.9
+     - 179.7
 
 At partial load (two varyings) the lanes' V-path blocks draw 23% of their full-load power and the
-W-path blocks 93 to 94%, since the W path works once per quad of a task whatever the number of
+W-path blocks 92 to 94%, since the W path works once per quad of a task whatever the number of
 varyings. The hand-off reports (``make handoff-power``) give the same table for the routed block,
 and the figures here are to be replaced from the closing run.
 

@@ -1,0 +1,251 @@
+Varying iterator integration notes
+==================================
+
+The varying iterator (``vit``) is delivered as one flat hard block on ASAP7, with one clock at
+1.0 GHz, eight SRAM macros inside, full scan and a single supply pair. The figures below come from
+run route-2 (the whole flow to GDS of the RTL of commit ``0ca1fba``, recorded in the run records)
+unless a row says otherwise, and they will change with the closing run. The block is not signed
+off, and the open items are listed at the end.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/vit/views``, and ``make views-check`` reads them back
+as an integrator would (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - content
+   * - ``vit.gds``
+     - layout, streamed with the kit's cell layouts
+   * - ``vit.lef``
+     - abstract: outline, signal pins, supply pins and obstructions on every occupied layer
+   * - ``vit_SS.lib``, ``vit_TT.lib``, ``vit_FF.lib``
+     - timing model of each corner, written in a session with that corner alone
+   * - ``vit.v``
+     - final netlist, without fill
+   * - ``vit_SS.spef``, ``vit_TT.spef``, ``vit_FF.spef``
+     - extracted wires (the kit's extraction rules have one corner, so the three files are the same)
+   * - ``vit.sdc``
+     - functional constraints with the port budgets against this layout's clock arrival
+   * - ``timing_model.sdc``
+     - the functional constraints without the input driving cell, from which the models are
+       written
+   * - ``build/vit/handoff/power/``
+     - power reports at idle, partial and full load, each beside its activity (``make handoff-power``)
+
+The timing models carry no on-chip variation, because they are written with the block's 5% derates
+set aside, and ``make views-check`` holds them to the flat timing of the block without derates. The
+same script prints, for every port group, the flat timing with the derates beside the model's, so
+the chip can see what the derates cost at each port. Each model gives one clock-to-output delay
+per output, the late one, so hold at the block's outputs timed on the model is optimistic by the
+spread between the earliest and the latest output arrival. The script prints that spread too. Hold
+checks on paths into the chip from the block's outputs should use the flat figure.
+
+Outline and pins
+----------------
+
+The die is 249.858 x 157.68 um (39,398 um2), with a core of 245.538 x 153.36 um inside a 2.16 um
+margin. The outline was fixed at RTL freeze and is set in ``flow/config.tcl``. Pins are 0.24 um
+long and sit on the die edge. Each edge alternates its two layers from pin to pin, and tracks
+under a supply strap are skipped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 14 14
+
+   * - edge
+     - ports
+     - layers
+     - pitch (um)
+   * - west
+     - ``tag_valid``, ``tag_ctrl``, ``tag_data[63:0]``, ``tag_ready``, ``status_idle``,
+       ``status_error``
+     - M4, M6
+     - 0.864
+   * - north
+     - every ``l2_`` port (AXI4 read address and data channels)
+     - M5, M7
+     - 0.432
+   * - east
+     - ``sh_valid``, ``sh_ready``, ``sh_first``, ``sh_last``, ``sh_data[127:0]``
+     - M4, M6
+     - 0.576
+   * - south
+     - ``scan_in[7:0]``, ``scan_en``, ``rst_n``, then ``clk`` at the middle, then
+       ``scan_out[7:0]``
+     - M5, M7
+     - 2.16
+
+Signals route inside the block on M2 to M7, and M8 and M9 carry its supply mesh. The abstract is
+written with every occupied layer blocked over the whole outline (``write_abstract_lef
+-bloat_occupied_layers``), and ``make views-check`` lists those layers, so chip signals must route
+around the block.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the only supply pins. The block's mesh ends in vertical M9 straps 1.6 um
+wide, VDD and VSS in pairs every 32.4 um from 8.1 um, with horizontal M8 straps of the same size
+and pitch below them, and the M9 straps are the supply pins. The sign-off IR analysis of route-2
+fed the grid over the 8 M9 pin shapes. The chip grid must land on those straps from above (Pad
+layer and V9), or continue them in line across the block's north and south edges. It cannot
+reach the block on M8 or below, because the block's own straps and obstructions fill those
+layers.
+
+The specification allows a static drop of at most 3% of the supply on each rail, and since the
+drops of the levels add, the block takes that 3% of the chip's budget, counted from its M9 pins.
+The chip grid must therefore keep its own drop up to those pins within the chip's budget less 3%.
+Route-2 measured 2.86% on VSS and 2.61% on VDD, with each 256x128 macro drawing 4.0 mW and each
+256x64 2.5 mW. The same run gave 77.62 mW for the workload at TT (51.11 mW of it in the macros,
+from their typical view), about 111 mA at 0.7 V.
+
+Clock
+-----
+
+``clk`` enters at the middle of the south edge and drives the block's own tree, with clock gates
+for each unit and each lane path. The chip's tree should treat the pin as a sink whose insertion
+delay is that of the block's tree. Each timing model gives it as the minimum and maximum clock tree
+path of the ``clk`` pin, and ``make views-check`` prints the mean arrival at the registers for
+every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 22 36
+
+   * - corner
+     - registers, min to max (mean)
+     - macros (mean)
+     - source
+   * - SS
+     - 399.8 to 521.1 ps (448.9 ps)
+     - 392.9 ps
+     - ``make clock-tree``, run route-2
+   * - TT, FF
+     - not recorded
+     -
+     - to be taken from ``make clock-tree`` and ``make views-check`` on the closing run
+
+The port budgets below count from the mean arrival at the registers, so a chip tree that balances
+the block's pin to its mean insertion delay meets the block where the budgets assume.
+
+Port budgets
+------------
+
+Both modes use the same pin, the same uncertainty (30 ps for setup, 8 ps for hold) and 5% OCV on
+cell and wire delays, and every budget is measured from the mean clock arrival at the block's
+registers. The inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF. An input
+budget is the time that the chip may take after the clock edge to bring the signal to the pin,
+and an output budget is the time that the chip needs from the pin to its own register. The
+minimum delay is 0 on every port, so the chip must not change an input before the clock edge that
+samples it, and must hold an output path of at least its own hold time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 14 14 14
+
+   * - mode
+     - ports
+     - period
+     - input
+     - output
+   * - ``func``
+     - ``tag_``, ``status_``, ``rst_n``, scan ports
+     - 1,000 ps
+     - 400 ps
+     - 400 ps
+   * - ``func``
+     - ``l2_``
+     - 1,000 ps
+     - 550 ps
+     - 550 ps
+   * - ``func``
+     - ``sh_``
+     - 1,000 ps
+     - 450 ps
+     - 450 ps
+   * - ``shift``
+     - every port
+     - 10,000 ps
+     - 4,000 ps
+     - 4,000 ps
+
+In ``func`` the constraints hold ``scan_en`` at 0, and in ``shift`` at 1. Eleven outputs are
+constant by design: ``l2_araddr[7:0]`` and ``l2_arlen[7:5]`` are always 0, because records are
+256-byte aligned and the record length has five bits.
+
+Reset
+-----
+
+``rst_n`` is a synchronous, active-low input. It is timed as data against ``clk`` with the 400 ps
+budget, so the chip must deassert it synchronously to ``clk``. It must stay low for at least eight
+cycles, so that the registered copy inside reaches every unit and opens every clock gate. The
+handshake flops of every port take ``rst_n`` straight from the pin, and no port accepts a
+transfer from the first edge at which it is sampled low. ``tag_ready`` is high again in the cycle
+after the first edge at which ``rst_n`` is sampled high, and that cycle accepts a beat. The
+interface document gives every port's edges.
+
+``rst_n`` is also ARESETn of the L2 port. The chip must reset the block's L2 subordinate together
+with the block, because the block forgets its outstanding reads at reset and takes any beat of an
+earlier read as an error. The SRAM contents are not cleared, and every parameter record is fetched
+again after reset.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFHx1``), stitched after placement into eight chains from
+``scan_in[i]`` to ``scan_out[i]``. Route-2 has 13,291 flops in chains of 1,661 or 1,662. The
+``SDFH`` cell shifts through its inverting ``QN`` output, so every flop inverts the chain data,
+and a chain of odd length delivers its input inverted at ``scan_out``. The chain order follows
+the placement, so the test patterns must be generated from the final netlist (``vit.v``), in
+which each chain can be traced from its port through ``SI`` and ``QN``.
+
+Shift runs at 100 MHz in mode ``shift``, with ``scan_en`` high. ``scan_en`` is also the test enable
+of every clock gate, so all registers shift. The tester has 4 ns of each 10 ns period on every port.
+``make scan-shift`` shifts a random pattern through every chain of the final netlist.
+
+SRAM macros
+-----------
+
+The eight macros (two ``fakeram_256x64`` and six ``fakeram_256x128``) have a typical Liberty view
+only, which is used at every corner. Every timing, power and IR figure that includes them, the
+block's timing models at SS and FF among them, is therefore an estimate. Sign-off derates the macro
+delays by 10% and their setup checks by 10% more. The macro power in the hand-off reports is that
+of the typical view.
+
+Open items
+----------
+
+The following stand in ``signoff/pending``, with the figures of run route-2. The ECO stage that
+repairs the first four on the extracted wires has not yet run to the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - figure (run route-2)
+   * - setup at SS
+     - -34.1 ps, 4 of 27,894 endpoints (102 ps in all), worst from the parameter cache's tag copy
+       to ``c2_varyings[3]``
+   * - hold
+     - scan shift paths (``QN`` to ``SI``): -2.5 ps at SS (3 endpoints), -7.0 ps at TT (15), -11.4 ps
+       at FF (419), in both modes
+   * - slew
+     - 39 pins over 320 ps at SS (worst 419.8 ps) and 9 at FF (worst 323 ps)
+   * - routing
+     - one M4 spacing violation at the second tag buffer's pin
+   * - gate-level simulation
+     - ``sh_valid`` high after a reset edge; the RTL fix (commit ``dfc4f0a``) has not yet been laid
+       out
+
+These are open for integration as well:
+
+- The timing models, the flat timing and the power at SS have not yet been read from a routed
+  block with ``make views-check`` and ``make handoff-power``. Route-2 measured power at TT only.
+- The insertion delay at TT and FF is not recorded for route-2.
+- Hold at the block's outputs is optimistic on the timing models, as described under hand-off
+  views.
