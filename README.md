@@ -36,8 +36,8 @@ typical Liberty view only, so every timing and power figure that includes them i
 | flops behind clock gates | at least 92% | 99.46% | `make clock-gating`, run route-2 |
 | SLVT share of cells | at most 32% | 0.02% | `make vt-share`, run route-2 |
 | starting utilization | 56% | 56% at the floorplan, 63.05% routed | `make utilization`, run route-2 |
-| idle standard-cell power | at most 15% of full | 7.3% (1.91 of 26.31 mW, TT, extracted wires) | `make power`, run route-2 |
-| partial-load standard-cell power | at most 40% of full | 35.7% (9.40 mW) | `make power`, run route-2 |
+| idle standard-cell power, at SS | at most 15% of full | 14.2% at SS (3.27 of 23.01 mW), 7.6% at TT, tree-stage netlist with placement parasitics (estimate); 7.3% at TT on route-2's extracted wires | `make power`, route-3 flow's tree stage; run route-2 |
+| partial-load standard-cell power, at SS | at most 40% of full | 39.7% at SS (9.14 mW), 36.0% at TT, same netlist (estimate); 35.7% at TT on route-2 | `make power`, route-3 flow's tree stage; run route-2 |
 | total power, workload | | 77.62 mW at TT, 51.11 mW of it in the macros (estimate) | full `signoff`, run route-2 |
 | static IR drop per rail | at most 3% | VSS 2.86%, VDD 2.61% | full `signoff`, run route-2 |
 | clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | 46.6 ps (SS), 40.9 ps | `make clock-tree`, run route-2 |
@@ -67,8 +67,10 @@ holds the placed block to the floorplan and scan targets, and runs `signoff --ea
 | `make bench` | the testbench's runs in Verilator, outside signoff |
 | `make model` | the Murphi models of the parameter cache (needs the `rumur` package) |
 | `make measure` | the project's own measurements: clock gating, Vt share, utilization, four-state reset, scan shift, power, clock tree, flat timing, hit latency |
+| `make handoff-power` | power reports at idle, partial and full load on the final block at SS and TT, each beside its activity, in `build/vit/handoff/power` |
+| `make views-check` | the hand-off views read back as chip integration reads them (pins, layers, port sets, GDS, Liberty against flat timing) |
 
-The hand-off views are in `build/vit/views`: GDS, abstract LEF, Liberty for SS, TT and FF (each
+Chip integration is described in `doc/integration.rst`. The hand-off views are in `build/vit/views`: GDS, abstract LEF, Liberty for SS, TT and FF (each
 written in a session with that corner alone, from the constraints without the input driving
 cell), the netlist, SPEF and SDC.
 
