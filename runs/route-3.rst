@@ -5,7 +5,7 @@ This run is ``make signoff`` from a fresh clone of commit ``352ae95`` with an em
 on the RTL of ``0ca1fba`` with ``dfc4f0a``. It brings the flow changes that the route-2 misses
 called for, one for each class of violation, and it is the first run with the outline fixed at RTL
 freeze. Stage times are wall-clock seconds from each stage's ``time.txt``. The run had reached the
-detailed router's second pass when this record was written, so its routed figures are not here.
+detailed router's third pass when this record was written, so its routed figures are not here.
 
 Changes from route-2
 --------------------
@@ -64,7 +64,9 @@ Stages
        buffers in all, 1,356 of them on scan links
    * - route
      - running
-     - 26,871 violations after the first pass (65 minutes on twelve threads, peak 31.5 GB)
+     - 26,871 violations after the first pass (65 minutes on twelve threads, peak 31.5 GB), 3,507
+       after the second (86 minutes, peak 35.6 GB), 2,309 at 80% of the third at 15:20, when this
+       record was written
 
 Global route
 ------------

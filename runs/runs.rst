@@ -91,7 +91,7 @@ on the parasitics of the stage named. Cell counts and areas leave out taps and t
      - -3.60
      - -86.7
      - 0
-     - 26,871 after the first pass
+     - 3,507 after the second pass
      - 91,674
      - not recorded
 
