@@ -7,6 +7,14 @@ called for, one for each class of violation, and it is the first run with the ou
 freeze. Stage times are wall-clock seconds from each stage's ``time.txt``. The run had reached the
 detailed router's third pass when this record was written, so its routed figures are not here.
 
+.. image:: route-3-groute.png
+   :width: 100%
+
+The picture (``flow/image.py`` on the global-route database) colours registers by unit; other
+cells are grey, the macros dark, their keep-outs pink. The channel between the two tag buffers is
+at the west edge's middle. The parameter cache's registers (dark blue) spread along the whole
+north half.
+
 Changes from route-2
 --------------------
 
