@@ -12,7 +12,7 @@ detailed router's third pass when this record was written, so its routed figures
 
 The picture (``flow/image.py`` on the global-route database) colours registers by unit; other
 cells are grey, the macros dark, their keep-outs pink. The channel between the two tag buffers is
-at the west edge's middle. The parameter cache's registers (dark blue) spread along the whole
+at the west edge's middle. The parameter cache's registers (blue) spread along the whole
 north half.
 
 Changes from route-2
