@@ -9,7 +9,7 @@ PYTHON ?= python3
 export LANES DESIGN_JSON BUILD TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan place cts groute route eco finish check-floorplan image clean-flow FORCE
+.PHONY: all synth floorplan scan place cts groute route-first route eco finish check-floorplan image clean-flow FORCE
 
 all: place
 
@@ -98,14 +98,25 @@ $(BUILD)/groute/vit.odb: $(BUILD)/groute/inputs.sha
 
 groute: $(BUILD)/groute/vit.odb
 
-# detailed route, on twelve threads
-route_inputs := flow/config.tcl flow/route.tcl $(BUILD)/groute/vit.odb
+# detailed route on fourteen threads: the first pass, saved, then the
+# repair passes in a session of their own
+route_first_inputs := flow/config.tcl flow/route_first.tcl $(BUILD)/groute/vit.odb
+
+$(BUILD)/route_first/inputs.sha: $(route_first_inputs) FORCE
+	$(record_inputs)
+
+$(BUILD)/route_first/vit.odb: $(BUILD)/route_first/inputs.sha
+	$(call run_openroad,route_first,14)
+
+route-first: $(BUILD)/route_first/vit.odb
+
+route_inputs := flow/config.tcl flow/route.tcl $(BUILD)/route_first/vit.odb
 
 $(BUILD)/route/inputs.sha: $(route_inputs) FORCE
 	$(record_inputs)
 
 $(BUILD)/route/vit.odb: $(BUILD)/route/inputs.sha
-	$(call run_openroad,route,12)
+	$(call run_openroad,route,14)
 
 route: $(BUILD)/route/vit.odb
 

@@ -1,11 +1,13 @@
-# Detailed route on the global route's guides
+# Detailed route, repair passes, from the first pass's database
+# (flow/route_first.tcl). The router keeps the wires it finds and repairs the
+# workers that hold violations.
 source flow/config.tcl
-read_db $build/groute/$design.odb
-read_corner_libraries {SS TT FF}
-prepare_design
+read_db $build/route_first/$design.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 detailed_route -output_drc $build/route/drc.rpt -drc_report_iter_step 10 -verbose 1
+read_corner_libraries {SS TT FF}
+prepare_design
 # The kit's technology LEF has no antenna rules, so this can find nothing;
 # it runs so that the log says so.
 check_antennas
