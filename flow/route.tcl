@@ -1,6 +1,4 @@
-# Detailed route, repair passes, from the first pass's database
-# (flow/route_first.tcl). The router keeps the wires it finds and repairs the
-# workers that hold violations.
+# Detailed route, repair passes from the first pass
 source flow/config.tcl
 read_db $build/route_first/$design.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
