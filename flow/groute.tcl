@@ -25,22 +25,30 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# repair on global-route parasitics, legalised and rerouted incrementally
-global_route -start_incremental
+# Repair on global-route parasitics, legalised and rerouted incrementally.
+# In run route-3 one round ended at +0.88 ps with its margin, and the
+# rerouted block then read -168.1 ps, so a second round repairs on the
+# rerouted wires.
 set block [ord::get_db_block]
-set cells_before [llength [$block getInsts]]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set cells_design [llength [$block getInsts]]
-repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
-set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
-puts "groute: [expr {$cells_design - $cells_before}] cells from electrical repair, [expr {$cells_setup - $cells_design}] from setup repair, [expr {[llength [$block getInsts]] - $cells_setup}] from hold repair"
-report_hold_buffers groute
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/groute/congestion_repair.rpt
-check_placement
+foreach round {1 2} {
+  global_route -start_incremental
+  set cells_before [llength [$block getInsts]]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set cells_design [llength [$block getInsts]]
+  repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
+  set cells_setup [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $hold_margin
+  puts "groute round $round: [expr {$cells_design - $cells_before}] cells from electrical repair, [expr {$cells_setup - $cells_design}] from setup repair, [expr {[llength [$block getInsts]] - $cells_setup}] from hold repair"
+  report_hold_buffers groute
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/groute/congestion_repair_$round.rpt
+  check_placement
 
-estimate_parasitics -global_routing
+  estimate_parasitics -global_routing
+  puts "groute round $round: after the reroute, [clock format [clock seconds] -format %H:%M:%S]"
+  report_worst_slack -max
+  report_worst_slack -min
+}
 report_tns
 report_wns
 report_worst_slack -max
