@@ -13,12 +13,17 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 
 # Capacity kept back on each layer, for pin access on M2 and M3 and for the
-# router's detours.
-foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.20 M5 0.20 M6 0.15 M7 0.15} {
+# router's detours. With 0.45 on M2 and 0.35 on M3, and layers assigned
+# from the bottom, M2 and M3 carried 54% of the demand and M7 1.4%, and long
+# nets stayed on them: the worst path read -399.7 ps at SS, with a 55 fF net
+# and a 712 ps edge on one flop's output. With more kept back on M2 and M3,
+# layers assigned by resistance, and the worst 10% of nets routed first, the
+# same tree-stage database read -32.7 ps and M2's demand fell by a quarter.
+foreach {layer adjustment} {M2 0.60 M3 0.50 M4 0.20 M5 0.20 M6 0.15 M7 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations 50 -verbose -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file $build/groute/congestion.rpt
 
 estimate_parasitics -global_routing
