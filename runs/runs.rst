@@ -86,7 +86,7 @@ on the parasitics of the stage named. Cell counts and areas leave out taps and t
      - 92,883 (99,261 with taps)
      - 13,910
    * - route-3
-     - detailed route, running
+     - detailed route, stopped in its third pass at the end of a session
      - -168.1 (global route)
      - -3.60
      - -86.7
@@ -94,9 +94,18 @@ on the parasitics of the stage named. Cell counts and areas leave out taps and t
      - 3,507 after the second pass
      - 91,674
      - not recorded
+   * - route-4
+     - detailed route, running
+     - -17.4 (global route)
+     - -0.07
+     - -6.8
+     - 0
+     - 23,847 after the first pass
+     - 91,731
+     - not recorded
 
 Records: ``place-1.rst``, ``lane-count.rst`` (place-2 and its two-lane twin), ``place-3.rst``, ``place-4.rst``, ``route-1.rst``, ``route-2.rst``
-(with the full sign-off run, whose figures ``signoff.csv`` holds), ``route-3.rst`` (the closing run, through global route). place-5 is the parameter cache
+(with the full sign-off run, whose figures ``signoff.csv`` holds), ``route-3.rst`` (the closing run's first attempt, through global route), ``route-4.rst`` (the closing run). place-5 is the parameter cache
 change that the cache's commit message describes (registered C2 miss and entered-slot mask).
 ``bench-3.rst`` records a testbench run (mutant survivors, reset tests and the strips goal), which
 builds no layout and so has no row here.
