@@ -13,13 +13,16 @@ levels of clock gating.
 The block is **not signed off**. The best routed block is still that of run route-2 (RTL of commit
 0ca1fba, flow of e8f60f4), whose full `signoff` run ended in SIGNOFF FAIL: 24 checks passed, and
 slack, electrical, routing and gatesim failed. Each miss has a change in the flow since then (run
-record `runs/route-3.rst`): a channel between the stacked tag buffers, scan chains stitched by clock
-leaf after the tree, hold repair at SS, TT and FF, setup and slew margins derived from route-2, and
+records `runs/route-3.rst` and `runs/route-4.rst`): a channel between the stacked tag buffers, scan
+chains stitched by clock leaf after the tree, hold repair at SS, TT and FF, setup and slew margins
+derived from route-2, global routing with layers assigned by resistance and two repair rounds, and
 an ECO stage that reruns on a router's DRT-1231. The gatesim miss was a reset fault in the RTL, fixed
-at commit dfc4f0a. The closing run with all of these (route-3, `make signoff` from a clean clone of
-352ae95) had reached detailed routing when this was written, so its routed and sign-off figures are
-not here yet. Every open item stands in `signoff/pending` with its best figure. The macros have a
-typical Liberty view only, so every timing and power figure that includes them is an estimate.
+at commit dfc4f0a. The closing run with all of these (route-4, `make signoff` from a clean clone,
+flow of 9781885) ended its global route at -17.4 ps of setup and -6.8 ps of hold, against -168.1 and
+-86.7 ps in route-3, and was in detailed routing when this was written, so its routed and sign-off
+figures are not here yet. Every open item stands in `signoff/pending` with its best figure. The
+macros have a typical Liberty view only, so every timing and power figure that includes them is an
+estimate.
 
 ## Targets and results
 
