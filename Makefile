@@ -9,7 +9,7 @@ PYTHON ?= python3
 export LANES DESIGN_JSON BUILD TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan place cts groute route-first route eco finish check-floorplan image clean-flow FORCE
+.PHONY: all synth floorplan scan place cts groute route eco finish check-floorplan image clean-flow FORCE
 
 all: place
 
@@ -98,19 +98,10 @@ $(BUILD)/groute/vit.odb: $(BUILD)/groute/inputs.sha
 
 groute: $(BUILD)/groute/vit.odb
 
-# detailed route on fourteen threads: the first pass, saved, then the
-# repair passes in a session of their own
-route_first_inputs := flow/config.tcl flow/route_first.tcl $(BUILD)/groute/vit.odb
-
-$(BUILD)/route_first/inputs.sha: $(route_first_inputs) FORCE
-	$(record_inputs)
-
-$(BUILD)/route_first/vit.odb: $(BUILD)/route_first/inputs.sha
-	$(call run_openroad,route_first,14)
-
-route-first: $(BUILD)/route_first/vit.odb
-
-route_inputs := flow/config.tcl flow/route.tcl $(BUILD)/route_first/vit.odb
+# Detailed route in one session on fourteen threads. A second session
+# resumed from a saved first pass starts with an initial pass and two passes
+# over every worker of its own, each as long as the first (run route-4).
+route_inputs := flow/config.tcl flow/route.tcl $(BUILD)/groute/vit.odb
 
 $(BUILD)/route/inputs.sha: $(route_inputs) FORCE
 	$(record_inputs)

@@ -1,6 +1,6 @@
-# Detailed route, repair passes from the first pass
+# Detailed route on the global route's guides
 source flow/config.tcl
-read_db $build/route_first/$design.odb
+read_db $build/groute/$design.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 detailed_route -output_drc $build/route/drc.rpt -drc_report_iter_step 10 -verbose 1

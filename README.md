@@ -65,7 +65,7 @@ holds the placed block to the floorplan and scan targets, and runs `signoff --ea
 
 | command | what it does |
 |---|---|
-| `make synth`, `floorplan`, `scan`, `place`, `cts`, `groute`, `route-first`, `route`, `eco`, `finish`, `views` | flow stages, each restarting when the content of its inputs changes |
+| `make synth`, `floorplan`, `scan`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `views` | flow stages, each restarting when the content of its inputs changes |
 | `make signoff` | every result from the checkout: the flow to GDS, the hand-off views, the full `signoff` run and the project's own measurements on the final block |
 | `make bench` | the testbench's runs in Verilator, outside signoff |
 | `make model` | the Murphi models of the parameter cache (needs the `rumur` package) |
