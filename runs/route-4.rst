@@ -89,16 +89,19 @@ read -102.99 ps and -41.11 ps. The second round added 113, 7 and 217, and its re
 Detailed route
 --------------
 
-The detailed route now runs in two stages. ``flow/route_first.tcl`` stops the router after its
-first pass and saves the database, and ``flow/route.tcl`` resumes from it in the router's
+This run routes in two stages. ``flow/route_first.tcl`` (commit ``972c865``) stops the router after
+its first pass and saves the database, and ``flow/route.tcl`` resumes from it in the router's
 incremental mode. The first pass took 56.8 minutes on fourteen threads (peak 33.0 GB) and left
-23,847 violations, against 65 minutes and 26,871 in route-3, with 697,011 um of wire (M6 181,689,
-M4 131,730, M3 119,247, M7 119,068 um) and 1,211,375 vias.
+23,847 violations, against 65 minutes and 26,871 in route-3, with 697,011 um of wire (M6 181,689, M4
+131,730, M3 119,247, M7 119,068 um) and 1,211,375 vias.
 
-The resumed session does not start where the first pass ended. Its first pass is again an initial
-pass over every worker, in which the incremental mode keeps every routed net, and it takes about as
-long as the first pass did (about 5.5 minutes for each tenth of the die). So the split costs one
-such pass in exchange for the checkpoint.
+The resumed session did not start where the first pass ended. Its first pass is again an initial
+pass over every worker, in which the incremental mode keeps every routed net. It took 56.4 minutes
+(peak 37.0 GB) and left 16,550 violations. The router then runs its second and third passes in the
+incremental mode too, and these went over every worker at the same speed (about 5.3 minutes for
+each tenth of the die). So the split cost at least one full pass more than the router's own
+schedule in one session, and the checkpoint could not be used without paying that pass again. The
+flow after this run routes in one session (commit ``6aba843``).
 
 Stages
 ------
@@ -165,8 +168,9 @@ and those with 12 at 614.1 ps.
 Hold buffers here are from a hold-only repair with SS, TT and FF loaded. With the whole tree stage
 and its setup repair, the third tree took 1,959 hold buffers and stopped at -35.25 ps
 (RSZ-0064), and a second hold pass closed it with 122 more. The change is in
-``route-4-cts.diff`` against ``flow/cts.tcl``. It is not in this run, which was past the tree stage,
-and it still misses the plan's 350 ps and 50 ps. The latest registers are then in the widest
+``route-4-cts.diff`` against ``flow/cts.tcl`` of this run. It is not in this run, which was past the
+tree stage, and it still misses the plan's 350 ps and 50 ps. The flow after this run takes it, with
+a second hold pass at the tree stage. The latest registers are then in the widest
 single-gate trees (710 registers over 303 um behind the parameter cache's unit gate), which need
 gate clones or tree roots at their gates, outside the builder's options.
 
