@@ -528,10 +528,13 @@ Clock tree
 The tree is built by ``flow/cts.tcl`` from LVT buffers (``BUFx16f`` at the root, ``BUFx4`` to
 ``BUFx12`` below), with clock wires estimated on M5 and routed on M4 to M7. Each gate is a subtree
 of its own below the unit or register above it, so a register sees at most two gates between the
-pin and its clock input. Four steps follow the tree builder:
+pin and its clock input. Besides the builder itself, the stage takes these steps:
 
 * The 340 gates come from synthesis as ``ICGx1`` RVT, whose output edge at SS reaches 260 ps under
   a subtree's load. They are swapped for LVT ``ICGx4`` before the tree is built.
+* The builder puts the gates of a net on its macro tree, which it clusters in fours within twice
+  the largest SRAM's side (168 um), so the unit gates had leaf wires of 212 um. The gates are
+  clustered like registers instead (12 within 30 um).
 * The builder places a leaf buffer on its H-tree, which for a sparse gated net can stand 100 um
   from its registers and give them a 170 ps clock edge. A leaf whose registers spread over more
   than 40 um is split in two along its longer side, and every leaf buffer moves to the middle of
@@ -539,6 +542,10 @@ pin and its clock input. Four steps follow the tree builder:
 * The builder delays the ungated registers to the latest gated branch, and most port registers
   are ungated. Delay buffers are taken out of the chain in front of the ungated tree until its
   registers sit at the mean arrival, which the port budgets count from.
+* The builder pads each branch with delay buffers to the slowest gated subtree, and the padding
+  overshoots (branches with 12 delay buffers ended 76 ps after those with none). In rounds, one
+  delay buffer is taken out of every topmost branch whose registers sit more than 12 ps after the
+  mean.
 * The eight macros are kept off the tree while it is built, since the builder gives them a tree of
   their own. Each then gets a pair of buffers, one beside the driver of the branch of its register
   tree whose arrival comes nearest 50 ps ahead of the registers' mean and one beside its clock pin,
@@ -581,8 +588,12 @@ deepest gated subtree below any sink. Traced paths carry 9 and 16 such buffers, 
 ahead of their unit gate. These buffers toggle in every load and cost about 1 mW. A trial with
 ``-no_insertion_delay`` (the builder leaves the gated subtrees unbalanced) cut the mean to 428.6 ps
 but spread the registers over 441 ps, and hold repair then took 9,369 buffers against 4,495, with
-setup at -82 ps after repair. Balancing the subtrees below the unit gates, so that the root sees
-sinks of nearly equal delay, is the change that the reports point to, and it is not yet made.
+setup at -82 ps after repair. Clustering the gates like registers and trimming the late branches (above) gave 466.7 ps and
+93.3 ps on a copy of the same placed block, with 2,063 hold buffers in a hold-only repair against
+4,414 (run record route-4). That tree still misses both targets, and its latest registers are in
+the widest single-gate trees (710 registers over 303 um behind the parameter cache's unit gate).
+Gate clones for those nets, or tree roots placed at their gates, are the next change, and they are
+outside the builder's options.
 
 RTL freeze
 ----------

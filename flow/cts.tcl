@@ -37,10 +37,15 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# The builder puts the clock gates of a net into its macro tree, which it
+# clusters by default in fours over twice the largest SRAM side (168 um here).
+# The gates are clustered like registers instead, so that no leaf of a gate
+# tree spans the block.
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+  -macro_clustering_size 12 -macro_clustering_max_diameter 30 \
   -repair_clock_nets -dont_use_dummy_load
 # The builder places a leaf buffer on its H-tree, which for a sparse gated net
 # can be 100 um from the registers it drives, and the clock edge at those
@@ -171,6 +176,64 @@ while {[llength $ungated_pins] && [llength $chain] > 1} {
 }
 puts [format "cts: %d delay buffers taken out, ungated registers at %.0f ps, all at %.0f ps" $removed \
   [mean_arrival $ungated_pins] [mean_arrival $register_pins]]
+
+# A branch ends later the more delay buffers the builder gave it (with none
+# 31 ps before the registers' mean, with 12 to 16 of them 24 to 46 ps after
+# it). Each round takes one delay buffer out of every topmost branch whose
+# registers sit more than 12 ps after the mean.
+proc delay_branches {net parent} {
+  global registers children
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst getFirstOutput]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      lappend found [string map {\\ ""} "[$inst getName]/CLK"]
+    } elseif {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    } elseif {[string match delaybuf_* [$inst getName]]} {
+      dict lappend children $parent [$inst getName]
+      dict set registers [$inst getName] [delay_branches [$output getNet] [$inst getName]]
+      lappend found {*}[dict get $registers [$inst getName]]
+    } elseif {[regexp {^(BUF|ICG|INV)} $master]} {
+      lappend found {*}[delay_branches [$output getNet] $parent]
+    }
+  }
+  return $found
+}
+
+set trimmed 0
+for {set round 1} {$round <= 20} {incr round} {
+  set registers [dict create]
+  set children [dict create]
+  delay_branches [$block findNet clk] top
+  estimate_parasitics -placement
+  set arrival [dict create]
+  foreach pin $register_pins {
+    dict set arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  set mean [mean_arrival $register_pins]
+
+  # topmost branches late by more than half a buffer
+  set late {}
+  set pending [expr {[dict exists $children top] ? [dict get $children top] : {}}]
+  while {[llength $pending]} {
+    set name [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set times [lmap pin_name [dict get $registers $name] {dict get $arrival $pin_name}]
+    if {[llength $times] && [tcl::mathop::+ {*}$times] / [llength $times] - $mean > 12.0} {
+      lappend late $name
+    } elseif {[dict exists $children $name]} {
+      lappend pending {*}[dict get $children $name]
+    }
+  }
+  if {![llength $late]} break
+  remove_buffers {*}$late
+  incr trimmed [llength $late]
+}
+puts [format "cts: %d delay buffers taken out of late branches, registers at %.0f ps" $trimmed $mean]
 
 # A macro is clocked ahead of the registers, which helps the hold of its
 # inputs (50 ps at every corner) and the setup of its read data. Its pins lie
@@ -428,6 +491,9 @@ report_worst_slack -min
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 set cells_setup [llength [$block getInsts]]
+# One hold pass can stop short with RSZ-0064 (-35.25 ps on a scan SI at FF
+# on the trimmed tree), and a second pass closes it.
+repair_timing -hold -hold_margin $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "cts: [expr {$cells_setup - $cells_before}] cells from setup repair, [expr {[llength [$block getInsts]] - $cells_setup}] from hold repair"
 report_hold_buffers cts
