@@ -6,7 +6,9 @@ This run is ``make signoff`` from a fresh clone with an empty build folder, on t
 same netlist, placement and tree as run route-3 (the tree stage's log reads the same counts). The
 clone was brought to commit ``9781885`` before global route, whose settings changed there, and
 every later stage ran from that commit. Stage times are wall-clock seconds from each stage's
-``time.txt``. The run was in the detailed router's repair passes when this record was written.
+``time.txt``. The run was stopped at 21:39 in the resumed detailed route's second pass, which had
+changed nothing (16,549 violations at 90% of it), so that the next run could start from the new
+tree stage. It has no routed, ECO or sign-off figures.
 
 .. image:: route-4-groute.png
    :width: 100%
@@ -99,7 +101,7 @@ The resumed session did not start where the first pass ended. Its first pass is 
 pass over every worker, in which the incremental mode keeps every routed net. It took 56.4 minutes
 (peak 37.0 GB) and left 16,550 violations. The router then runs its second and third passes in the
 incremental mode too, and these went over every worker at the same speed (about 5.3 minutes for
-each tenth of the die). So the split cost at least one full pass more than the router's own
+each tenth of the die) without removing a violation (16,549 at 90% of the second pass). So the split cost at least one full pass more than the router's own
 schedule in one session, and the checkpoint could not be used without paying that pass again. The
 flow after this run routes in one session (commit ``6aba843``).
 
@@ -127,8 +129,9 @@ Stages
      - 3,780
      - 23,847 violations after the first pass
    * - route
-     - running
-     -
+     - stopped
+     - 16,550 violations after the resumed session's first pass (56.4 minutes), 16,549 at 90% of its
+       second, stopped there
 
 Clock tree, third attempt
 -------------------------
@@ -177,5 +180,7 @@ gate clones or tree roots at their gates, outside the builder's options.
 Open
 ----
 
-* The routed, ECO and sign-off figures of this run.
-* The clock tree's insertion and skew (third attempt above, not yet laid out).
+* Routed, ECO and sign-off figures. The next run (route-5) starts from commit ``281cb40``, with
+  the tree change above and the detailed route in one session.
+* The clock tree's insertion and skew (third attempt above, in the flow from ``281cb40`` and not
+  yet laid out).

@@ -95,12 +95,12 @@ on the parasitics of the stage named. Cell counts and areas leave out taps and t
      - 91,674
      - not recorded
    * - route-4
-     - detailed route, running
+     - detailed route, stopped in the resumed session's second pass
      - -17.4 (global route)
      - -0.07
      - -6.8
      - 0
-     - 23,847 after the first pass
+     - 23,847 after the first pass, 16,550 after the resumed session's first
      - 91,731
      - not recorded
 

@@ -16,13 +16,15 @@ slack, electrical, routing and gatesim failed. Each miss has a change in the flo
 records `runs/route-3.rst` and `runs/route-4.rst`): a channel between the stacked tag buffers, scan
 chains stitched by clock leaf after the tree, hold repair at SS, TT and FF, setup and slew margins
 derived from route-2, global routing with layers assigned by resistance and two repair rounds, and
-an ECO stage that reruns on a router's DRT-1231. The gatesim miss was a reset fault in the RTL, fixed
-at commit dfc4f0a. The closing run with all of these (route-4, `make signoff` from a clean clone,
-flow of 9781885) ended its global route at -17.4 ps of setup and -6.8 ps of hold, against -168.1 and
--86.7 ps in route-3, and was in detailed routing when this was written, so its routed and sign-off
-figures are not here yet. Every open item stands in `signoff/pending` with its best figure. The
-macros have a typical Liberty view only, so every timing and power figure that includes them is an
-estimate.
+an ECO stage that reruns on a router's DRT-1231. The gatesim miss was a reset fault in the RTL,
+fixed at commit dfc4f0a. The run route-4 (`make signoff` from a clean clone, flow of 9781885) ended
+its global route at -17.4 ps of setup and -6.8 ps of hold, against -168.1 and -86.7 ps in route-3,
+and was stopped in detailed routing, whose resumed second session repeated full passes without
+progress. The flow since then routes in one session and builds a faster, less skewed clock tree
+(commit 281cb40), and its closing run (route-5) had reached the tree stage when this was written, so
+no routed or sign-off figure of the present flow is here yet. Every open item stands in
+`signoff/pending` with its best figure. The macros have a typical Liberty view only, so every timing
+and power figure that includes them is an estimate.
 
 ## Targets and results
 
