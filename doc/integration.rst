@@ -124,10 +124,21 @@ every corner.
      - 399.8 to 521.1 ps (448.9 ps)
      - 392.9 ps
      - ``make clock-tree``, run route-2
-   * - TT, FF
-     - not recorded
-     -
-     - to be taken from ``make clock-tree`` and ``make views-check`` on the closing run
+   * - SS
+     - 415.8 to 510.0 ps (463.9 ps)
+     - 393.5 ps
+     - ``make clock-tree`` on the tree stage of run route-5 (present flow, estimated wires)
+   * - TT
+     - 306.3 to 385.7 ps (344.2 ps)
+     - 293.1 ps
+     - the same
+   * - FF
+     - 246.2 to 319.9 ps (278.0 ps)
+     - 237.9 ps
+     - the same
+
+The route-5 figures are estimates from the tree stage of the present flow, before routing. The
+routed block's figures will replace them, and the timing models remain the reference.
 
 The port budgets below count from the mean arrival at the registers, so a chip tree that balances
 the block's pin to its mean insertion delay meets the block where the budgets assume.
@@ -246,6 +257,9 @@ These are open for integration as well:
 
 - The timing models, the flat timing and the power at SS have not yet been read from a routed
   block with ``make views-check`` and ``make handoff-power``. Route-2 measured power at TT only.
-- The insertion delay at TT and FF is not recorded for route-2.
+- The insertion delay at TT and FF is known only from the tree stage of route-5 (estimated wires).
+- The clock tree misses the plan's targets of 350 ps insertion and 50 ps skew at SS (463.9 ps and
+  94.2 ps at route-5's tree stage), so the chip's tree balances to a later and wider pin than
+  planned.
 - Hold at the block's outputs is optimistic on the timing models, as described under hand-off
   views.
