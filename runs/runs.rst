@@ -103,9 +103,21 @@ on the parasitics of the stage named. Cell counts and areas leave out taps and t
      - 23,847 after the first pass, 16,550 after the resumed session's first
      - 91,731
      - not recorded
+   * - route-5
+     - global route, running
+     - +5.8 (tree stage)
+     - 0.00
+     - -3.2
+     - not yet
+     - not run
+     - 87,901 (tree stage)
+     - not recorded
 
-Records: ``place-1.rst``, ``lane-count.rst`` (place-2 and its two-lane twin), ``place-3.rst``, ``place-4.rst``, ``route-1.rst``, ``route-2.rst``
-(with the full sign-off run, whose figures ``signoff.csv`` holds), ``route-3.rst`` (the closing run's first attempt, through global route), ``route-4.rst`` (the closing run). place-5 is the parameter cache
-change that the cache's commit message describes (registered C2 miss and entered-slot mask).
+Records: ``place-1.rst``, ``lane-count.rst`` (place-2 and its two-lane twin), ``place-3.rst``,
+``place-4.rst``, ``route-1.rst``, ``route-2.rst`` (with the full sign-off run, whose figures
+``signoff.csv`` holds), ``route-3.rst`` (the closing run's first attempt, through global route),
+``route-4.rst`` (the closing run of the flow of ``9781885``), ``route-5.rst`` (the closing run of
+the present flow). place-5 is the parameter cache change that the cache's commit message describes
+(registered C2 miss and entered-slot mask).
 ``bench-3.rst`` records a testbench run (mutant survivors, reset tests and the strips goal), which
 builds no layout and so has no row here.

@@ -1,0 +1,65 @@
+route-5: the closing run of the present flow
+============================================
+
+This run is ``make signoff`` at commit ``281cb40`` in the clone of route-4, with route-4's build
+folder. The stages from synthesis to placement have the same inputs as route-4's and were not run
+again (the Makefile compares the content of each stage's inputs). The run starts at the tree
+stage, which now clusters the clock gates like registers, trims late branches and repairs hold in
+two passes, and it routes in one session. It had reached global route when this record was
+written.
+
+Tree stage
+----------
+
+The stage took 1,108 s. Its tree is the one studied in route-4's record (53 delay buffers taken out
+of late branches). Setup repair added 10 cells and hold repair 2,007 buffers (649 on scan links),
+with one ``RSZ-0064`` in the first hold pass. On placement parasitics the stage ends at +5.82 ps of
+setup and -3.23 ps of hold, with SS, TT and FF loaded.
+
+``make clock-tree`` on the stage's database (estimated wires):
+
+.. code-block:: text
+
+   corner  clock pins       count   min ps  mean ps   max ps  skew ps
+   SS      registers        13291    415.8    463.9    510.0     94.2
+   SS      macros               8    373.9    393.5    423.6     49.8
+   TT      registers        13291    306.3    344.2    385.7     79.5
+   FF      registers        13291    246.2    278.0    319.9     73.7
+   SS port offset 26.7 ps (limit 50), TT clock slew 29.9 ps (limit 60)
+   clock_tree: SS: register insertion delay 463.9 ps (mean), over 350 ps
+   clock_tree: SS: register skew 94.2 ps (415.8 to 510.0), over 50 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - tree stage
+     - route-3 and route-4
+     - route-5
+     - change
+   * - register mean, skew at SS (ps)
+     - 526.8, 128.5
+     - 463.9, 94.2
+     - -62.9, -34.3
+   * - port registers over 50 ps from the mean
+     - 65
+     - 0
+     - -65
+   * - hold buffers (on scan links)
+     - 4,495 (1,104)
+     - 2,007 (649)
+     - -2,488
+   * - setup, hold after repair (ps)
+     - +3.05, -3.61
+     - +5.82, -3.23
+     -
+   * - stage time (s)
+     - 874, 901
+     - 1,108
+     -
+
+Open
+----
+
+* Global and detailed route, the ECO, the full sign-off run and the hand-off views of this run.
+* The clock tree still misses the plan's 350 ps and 50 ps at SS.
