@@ -45,8 +45,8 @@ and power figure that includes them is an estimate.
 | partial-load standard-cell power, at SS | at most 40% of full | 39.7% at SS (9.14 mW), 36.0% at TT, same netlist (estimate); 35.7% at TT on route-2 | `make power`, route-3 flow's tree stage; run route-2 |
 | total power, workload | | 77.62 mW at TT, 51.11 mW of it in the macros (estimate) | full `signoff`, run route-2 |
 | static IR drop per rail | at most 3% | VSS 2.86%, VDD 2.61% | full `signoff`, run route-2 |
-| clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | 46.6 ps (SS), 40.9 ps | `make clock-tree`, run route-2 |
-| clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 448.9 ps, 121.3 ps (missed) | `make clock-tree`, run route-2 |
+| clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | 46.6 ps (SS), 40.9 ps on route-2's final block; 26.7 ps (SS), 29.9 ps at route-5's tree stage (estimated wires) | `make clock-tree`, runs route-2 and route-5 |
+| clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 448.9 ps, 121.3 ps on route-2's final block; 463.9 ps, 94.2 ps at route-5's tree stage (estimated wires) (missed) | `make clock-tree`, runs route-2 and route-5 |
 | flat timing of the one level, every mode and corner | slack at least 0 | as sign-off's: setup -34.1 ps at SS, hold -11.4 ps at FF (missed) | `make flat-timing`, run route-2 |
 | reciprocal monotonic, within one ulp | | yes, 0.52 ulp worst | `make model-check` |
 | bench mutants caught | 85% of all, 70% of control | 96.7%, 95% (two survivors, argued in runs/bench-3.rst) | `signoff --only ...,mutants`, run bench-4 |
