@@ -58,6 +58,31 @@ setup and -3.23 ps of hold, with SS, TT and FF loaded.
      - 1,108
      -
 
+Power at the tree stage
+-----------------------
+
+``make power`` on the stage's netlist, with a SPEF of its placement estimate for SS and TT
+(``estimate_parasitics -placement -spef_file``), so the figures are estimates. Each load is its
+own bench run, and full load is the workload paced to one tile every 2,600 cycles.
+
+.. code-block:: text
+
+   load                         SS cells  SS macros   TT cells  TT macros
+   idle                           3.0305    11.7912     1.7860    11.7912
+   partial                        8.7262    14.2966     9.1809    14.2966
+   full, paced                   22.0974    21.8695    25.7204    21.8695
+
+   ratio                  SS       TT    limit
+   idle / full         0.137    0.069     0.15
+   partial / full      0.395    0.357     0.40
+
+   clock tree at SS (mW): idle 1.4469, partial 3.3179, full 7.7903
+
+route-3's tree stage read 14.2% and 39.7% at SS by the same method, so the trimmed tree gives
+half a point of the idle ratio. Both ratios stay close to their limits, and the partial ratio's
+excess comes mostly from the tag input and walker (0.21 mW) and the clock tree (0.20 mW). Every
+multiplier and adder of the lanes and the anchor draws 0.0000 mW of dynamic power at idle.
+
 Open
 ----
 

@@ -41,8 +41,8 @@ and power figure that includes them is an estimate.
 | flops behind clock gates | at least 92% | 99.46% | `make clock-gating`, run route-2 |
 | SLVT share of cells | at most 32% | 0.02% | `make vt-share`, run route-2 |
 | starting utilization | 56% | 56% at the floorplan, 63.05% routed | `make utilization`, run route-2 |
-| idle standard-cell power, at SS | at most 15% of full | 14.2% at SS (3.27 of 23.01 mW), 7.6% at TT, tree-stage netlist with placement parasitics (estimate); 7.3% at TT on route-2's extracted wires | `make power`, route-3 flow's tree stage; run route-2 |
-| partial-load standard-cell power, at SS | at most 40% of full | 39.7% at SS (9.14 mW), 36.0% at TT, same netlist (estimate); 35.7% at TT on route-2 | `make power`, route-3 flow's tree stage; run route-2 |
+| idle standard-cell power, at SS | at most 15% of full | 13.7% at SS (3.03 of 22.10 mW), 6.9% at TT, present flow's tree stage with its placement estimate (estimate); 7.3% at TT on route-2's extracted wires | `make power`, route-5's tree stage; run route-2 |
+| partial-load standard-cell power, at SS | at most 40% of full | 39.5% at SS (8.73 mW), 35.7% at TT, same netlist (estimate); 35.7% at TT on route-2 | `make power`, route-5's tree stage; run route-2 |
 | total power, workload | | 77.62 mW at TT, 51.11 mW of it in the macros (estimate) | full `signoff`, run route-2 |
 | static IR drop per rail | at most 3% | VSS 2.86%, VDD 2.61% | full `signoff`, run route-2 |
 | clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | 46.6 ps (SS), 40.9 ps on route-2's final block; 26.7 ps (SS), 29.9 ps at route-5's tree stage (estimated wires) | `make clock-tree`, runs route-2 and route-5 |
