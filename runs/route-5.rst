@@ -83,8 +83,39 @@ half a point of the idle ratio. Both ratios stay close to their limits, and the 
 excess comes mostly from the tag input and walker (0.21 mW) and the clock tree (0.20 mW). Every
 multiplier and adder of the lanes and the anchor draws 0.0000 mW of dynamic power at idle.
 
+Static IR drop at the tree stage
+--------------------------------
+
+``analyze_power_grid`` at SS on the stage's database, with the placement-estimate SPEF and the
+full load's activity from the power run (``read_saif``), fed over the top straps
+(``-source_type STRAPS``). It is an estimate of the method that sign-off uses on the final block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - rail
+     - worst drop
+     - where
+   * - VSS
+     - 21.4 mV, 3.40%
+     - (100 to 105, 152) um, the strip between the central macro row and the north edge, above the
+       parameter cache's sequencer (``u_param_cache.u_sequencer.read_row[4]``, clock buffers of the
+       cache); all nodes within 80% of the worst lie at x = 80 to 120 um, y = 140 to 160 um
+   * - VDD
+     - 15.4 mV, 2.44%
+     - (71, 71) um, the south-west corner of the central macro row, then x = 180 to 200 um along
+       the east macros' west side
+
+Route-2's final block read 2.86% on VSS at sign-off. This estimate is over the 3% limit, so the
+grid needs more margin in the north strip (straps on M5 to M7 through it, or an M9 pin shape
+above it) before the final block is judged. With default activity instead of the bench's
+(``analyze_power_grid`` alone), the same analysis gave 155 mW and a drop of 24%, which is why
+activity is read first.
+
 Open
 ----
 
 * Global and detailed route, the ECO, the full sign-off run and the hand-off views of this run.
 * The clock tree still misses the plan's 350 ps and 50 ps at SS.
+* Grid margin for the VSS drop in the north strip (estimate 3.40%, above).
