@@ -104,7 +104,7 @@ full load's activity from the power run (``read_saif``), fed over the top straps
        cache); all nodes within 80% of the worst lie at x = 80 to 120 um, y = 140 to 160 um
    * - VDD
      - 15.4 mV, 2.44%
-     - (71, 71) um, the south-west corner of the central macro row, then x = 180 to 200 um along
+     - (71, 71) um, the south side of the central macro row near its west end, then x = 180 to 200 um along
        the east macros' west side
 
 Route-2's final block read 2.86% on VSS at sign-off. This estimate is over the 3% limit, so the
