@@ -58,6 +58,13 @@ setup and -3.23 ps of hold, with SS, TT and FF loaded.
      - 1,108
      -
 
+Global route
+------------
+
+The global route (settings of route-4) drew 844,655 um with no overflow, and before repair it read
+-13.43 ps of setup and -17.12 ps of hold with SS, TT and FF loaded (route-4: -16.24 ps and
+-31.18 ps on its tree).
+
 Power at the tree stage
 -----------------------
 
