@@ -44,7 +44,7 @@ and power figure that includes them is an estimate.
 | idle standard-cell power, at SS | at most 15% of full | 13.7% at SS (3.03 of 22.10 mW), 6.9% at TT, present flow's tree stage with its placement estimate (estimate); 7.3% at TT on route-2's extracted wires | `make power`, route-5's tree stage; run route-2 |
 | partial-load standard-cell power, at SS | at most 40% of full | 39.5% at SS (8.73 mW), 35.7% at TT, same netlist (estimate); 35.7% at TT on route-2 | `make power`, route-5's tree stage; run route-2 |
 | total power, workload | | 77.62 mW at TT, 51.11 mW of it in the macros (estimate) | full `signoff`, run route-2 |
-| static IR drop per rail | at most 3% | VSS 2.86%, VDD 2.61% | full `signoff`, run route-2 |
+| static IR drop per rail | at most 3% | VSS 2.86%, VDD 2.61% on route-2's final block; VSS 3.40% (north of the central macros), VDD 2.44% at route-5's tree stage with the full load's activity (estimate, over the limit) | full `signoff`, run route-2; `analyze_power_grid`, runs/route-5.rst |
 | clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | 46.6 ps (SS), 40.9 ps on route-2's final block; 26.7 ps (SS), 29.9 ps at route-5's tree stage (estimated wires) | `make clock-tree`, runs route-2 and route-5 |
 | clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 448.9 ps, 121.3 ps on route-2's final block; 463.9 ps, 94.2 ps at route-5's tree stage (estimated wires) (missed) | `make clock-tree`, runs route-2 and route-5 |
 | flat timing of the one level, every mode and corner | slack at least 0 | as sign-off's: setup -34.1 ps at SS, hold -11.4 ps at FF (missed) | `make flat-timing`, run route-2 |
