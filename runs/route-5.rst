@@ -5,7 +5,7 @@ This run is ``make signoff`` at commit ``281cb40`` in the clone of route-4, with
 folder. The stages from synthesis to placement have the same inputs as route-4's and were not run
 again (the Makefile compares the content of each stage's inputs). The run starts at the tree
 stage, which now clusters the clock gates like registers, trims late branches and repairs hold in
-two passes, and it routes in one session. It had reached global route when this record was
+two passes, and it routes in one session. It had started detailed routing when this record was
 written.
 
 Tree stage
@@ -63,7 +63,30 @@ Global route
 
 The global route (settings of route-4) drew 844,655 um with no overflow, and before repair it read
 -13.43 ps of setup and -17.12 ps of hold with SS, TT and FF loaded (route-4: -16.24 ps and
--31.18 ps on its tree).
+-31.18 ps on its tree). The first repair round added 390 cells for slew and capacitance, 9 for
+setup and 175 for hold, and its reroute read -75.26 ps and -34.87 ps. The second added 124, 10 and
+339, and the stage ended at -27.10 ps of setup (TNS -247.59 ps) and -17.25 ps of hold, with no
+slew or capacitance violator listed, after 3,686 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - end of the global-route stage
+     - route-4
+     - route-5
+   * - setup WNS, TNS
+     - -17.43 ps, -69.94 ps
+     - -27.10 ps, -247.59 ps
+   * - hold WNS
+     - -6.78 ps
+     - -17.25 ps
+   * - hold buffers (on scan links)
+     - 5,147 (1,366)
+     - 2,521 (856)
+
+The smaller tree costs half the hold buffers and leaves more for the ECO stage to repair on the
+extracted wires. The detailed route started at 23:00 in one session.
 
 Power at the tree stage
 -----------------------

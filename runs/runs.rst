@@ -104,11 +104,11 @@ on the parasitics of the stage named. Cell counts and areas leave out taps and t
      - 91,731
      - not recorded
    * - route-5
-     - global route, running
-     - +5.8 (tree stage)
-     - 0.00
-     - -3.2
-     - not yet
+     - detailed route, running
+     - -27.1 (global route)
+     - -0.25
+     - -17.3
+     - 0
      - not run
      - 87,901 (tree stage)
      - not recorded

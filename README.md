@@ -21,8 +21,9 @@ fixed at commit dfc4f0a. The run route-4 (`make signoff` from a clean clone, flo
 its global route at -17.4 ps of setup and -6.8 ps of hold, against -168.1 and -86.7 ps in route-3,
 and was stopped in detailed routing, whose resumed second session repeated full passes without
 progress. The flow since then routes in one session and builds a faster, less skewed clock tree
-(commit 281cb40), and its closing run (route-5) had reached the tree stage when this was written, so
-no routed or sign-off figure of the present flow is here yet. Every open item stands in
+(commit 281cb40), and its closing run (route-5) ended global route at -27.1 ps of setup and -17.3 ps
+of hold with half the hold buffers of route-4, and had started detailed routing when this was
+written, so no routed or sign-off figure of the present flow is here yet. Every open item stands in
 `signoff/pending` with its best figure. The macros have a typical Liberty view only, so every timing
 and power figure that includes them is an estimate.
 
