@@ -150,6 +150,11 @@ set groute_setup_margin 0.040
 # repair on global-route parasitics without margin.
 set slew_margin 10
 set cap_margin 10
+# At global route the margin is 20%: run route-5 read no pin over 288 ps
+# (10% below the limit) on global-route parasitics and 32 pins over 320 ps
+# on the extracted wires, up to 344.5 ps after the Vt-swap ECO, so the
+# router's detours add about a fifth to an edge.
+set groute_slew_margin 20
 
 # scan
 set scan_chains 8

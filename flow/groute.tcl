@@ -33,12 +33,14 @@ report_worst_slack -min
 # Repair on global-route parasitics, legalised and rerouted incrementally.
 # In run route-3 one round ended at +0.88 ps with its margin, and the
 # rerouted block then read -168.1 ps, so a second round repairs on the
-# rerouted wires.
+# rerouted wires. In run route-5 each reroute undid hold repair (round 1:
+# +0.03 to -34.9 ps, round 2: +0.03 to -17.3 ps), and the second reroute's
+# -17.3 ps matched the extracted -18.1 ps, so a third round repairs on it.
 set block [ord::get_db_block]
-foreach round {1 2} {
+foreach round {1 2 3} {
   global_route -start_incremental
   set cells_before [llength [$block getInsts]]
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_design -slew_margin $groute_slew_margin -cap_margin $cap_margin
   set cells_design [llength [$block getInsts]]
   repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
   set cells_setup [llength [$block getInsts]]

@@ -9,7 +9,11 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-read_spef $build/route/$design.spef
+# One read for each corner. Read once for all three, the stage's own hold
+# on run route-5's block was -4.0 ps where sign-off read -2.3 ps at FF.
+foreach corner {SS TT FF} {
+  read_spef -corner $corner $build/route/$design.spef
+}
 
 puts "swap: before"
 report_worst_slack -max
