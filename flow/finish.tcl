@@ -14,6 +14,22 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# Synthesis widens the tag walker's three-entry slot pipeline into one memory
+# word, so the flops of entries 1 and 2 come out named after entry 0. They
+# take their own entry's name, which the comparison with the RTL pairs by.
+set block [ord::get_db_block]
+foreach {old_name new_name} {
+  {u_tag_walker.read_slot\[0\]\[2\]$_DFF_P_} {u_tag_walker.read_slot\[1\]\[0\]$_DFF_P_}
+  {u_tag_walker.read_slot\[0\]\[3\]$_DFF_P_} {u_tag_walker.read_slot\[1\]\[1\]$_DFF_P_}
+  {u_tag_walker.read_slot\[0\]\[4\]$_DFF_P_} {u_tag_walker.read_slot\[2\]\[0\]$_DFF_P_}
+  {u_tag_walker.read_slot\[0\]\[5\]$_DFF_P_} {u_tag_walker.read_slot\[2\]\[1\]$_DFF_P_}
+} {
+  set inst [$block findInst $old_name]
+  if {$inst eq "NULL" || [$block findInst $new_name] ne "NULL" || ![$inst rename $new_name]} {
+    error "flop $old_name not renamed to $new_name"
+  }
+}
+
 # The database and DEF are written before any extraction, which drops the
 # router's patches. The fill cells stay out of the netlist.
 write_db $build/final/$design.odb
