@@ -8,8 +8,13 @@ if {[info exists ::env(VIEW_CORNER)]} {
   # timing model of one corner
   set corner $::env(VIEW_CORNER)
   read_libraries $corner
-  read_spef $views/${design}_$corner.spef
+
+  # Constraints before parasitics. The SDC times the block for its port
+  # budgets, and wires reduced at that point keep the 5 fF output load, which
+  # write_timing_model then counts a second time (run route-5: outputs up to
+  # 15.2 ps late at SS in the model).
   read_sdc $views/timing_model.sdc
+  read_spef $views/${design}_$corner.spef
   write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 } else {
   # abstract
