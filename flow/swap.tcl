@@ -124,6 +124,134 @@ for {set round 0} {$round < 10 && [sta::worst_slack -min] < 0} {incr round} {
   if {$count == 0} break
 }
 
+# Clock arrival of the port registers. Sign-off holds every register on a
+# port path to 50 ps of the registers' mean arrival, and the routed clock
+# wires put a few beyond it (run route-5: 4 of 696, up to 64.2 ps at SS).
+# Buffers on such a register's clock path go to SLVT if it is late, or to
+# RVT if it is early, from the leaf up to four levels, until it lies within
+# 40 ps. A register's swaps are undone where they worsen the worst setup or
+# hold slack.
+proc clock_path_insts {pin} {
+  set insts {}
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} break
+    set inst [get_cells -of_objects $driver]
+    lappend insts $inst
+    set input [expr {[string match ICG* [get_property $inst ref_name]] ? "CLK" : "A"}]
+    set pin [get_pins -quiet [get_full_name $inst]/$input]
+    if {$pin eq ""} break
+  }
+  return $insts
+}
+
+proc tt_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -scenes TT -digits 2 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+    error "unread slew report: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+# swaps on one register's clock path, undone where the slacks suffer
+proc clock_swaps {pin flavour levels done} {
+  set setup_before [expr {min([sta::worst_slack -max], 0.0)}]
+  set hold_before [expr {min([sta::worst_slack -min], 0.0)}]
+  set swapped {}
+  foreach inst [lrange [clock_path_insts $pin] 0 [expr {$levels - 1}]] {
+    if {[eval $done]} break
+    set master [get_property $inst ref_name]
+    if {[swap $inst $flavour]} {
+      lappend swapped [list $inst $master]
+    }
+  }
+  if {[sta::worst_slack -max] < $setup_before || [sta::worst_slack -min] < $hold_before} {
+    foreach entry $swapped {
+      lassign $entry inst master
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    }
+    return -[llength $swapped]
+  }
+  return [llength $swapped]
+}
+
+set register_pins [all_registers -edge_triggered -clock_pins]
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# port registers, scan enable aside
+set port_cells [dict create]
+set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] {get_full_name $port}] scan_en]
+foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
+  # ports are among them
+  if {[catch {get_cells -quiet -of_objects $pin} cell]} continue
+  if {$cell ne ""} {
+    dict set port_cells [get_full_name $cell] 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  # ports are among them
+  if {[catch {get_cells -quiet -of_objects $pin} cell]} continue
+  if {$cell ne ""} {
+    dict set port_cells [get_full_name $cell] 1
+  }
+}
+set port_pins {}
+foreach pin $register_pins {
+  if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend port_pins $pin
+  }
+}
+set mean [mean_arrival $register_pins]
+puts [format "swap: %d port registers, register clock mean %.1f ps" [llength $port_pins] $mean]
+
+set clock_swaps 0
+set clock_undone 0
+foreach pin $port_pins {
+  set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+  if {abs($offset) <= 40.0} continue
+  set flavour [expr {$offset > 0 ? "SL" : "R"}]
+  set count [clock_swaps $pin $flavour 4 {expr {abs([get_property $pin arrival_max_rise] - $::mean) <= 40.0}}]
+  puts [format "swap: %s at %+.1f ps, %d clock cells to %s, now %+.1f ps" [get_full_name $pin] $offset \
+    $count $flavour [expr {[get_property $pin arrival_max_rise] - $mean}]]
+  if {$count > 0} {incr clock_swaps $count} else {incr clock_undone [expr {-$count}]}
+}
+
+# Hold misses left after the data-path swaps: the capturing register's clock
+# leaf goes to SLVT, which moves its edge earlier.
+proc hold_met {name} {
+  set ends [find_timing_paths -to [get_pins $name] -path_delay min]
+  return [expr {![llength $ends] || [[lindex $ends 0] slack] >= 0.0}]
+}
+
+set hold_clock_pins [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [get_property $path endpoint]
+  set cell [get_cells -quiet -of_objects $endpoint]
+  if {$cell eq ""} continue
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$clock_pin ne ""} {
+    dict set hold_clock_pins [get_full_name $clock_pin] [get_full_name $endpoint]
+  }
+}
+set hold_leaves 0
+dict for {clock_name endpoint_name} $hold_clock_pins {
+  if {[hold_met $endpoint_name]} continue
+  set count [clock_swaps [get_pins $clock_name] SL 2 [list hold_met $endpoint_name]]
+  if {$count > 0} {incr hold_leaves $count} else {incr clock_undone [expr {-$count}]}
+}
+puts "swap: [dict size $hold_clock_pins] hold endpoints, $hold_leaves clock cells to SLVT, worst [sta::worst_slack -min]"
+
+puts [format "swap: %d clock cells for port skew, %d for hold, %d undone, register clock mean %.1f ps" \
+  $clock_swaps $hold_leaves $clock_undone [mean_arrival $register_pins]]
+
 puts "swap: $setup_swaps setup, $slew_swaps slew and $hold_swaps hold swaps"
 write_checkpoint swap
 file copy -force $build/route/drc.rpt $build/swap/drc.rpt
