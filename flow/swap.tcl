@@ -145,16 +145,6 @@ proc clock_path_insts {pin} {
   return $insts
 }
 
-proc tt_slew {pin} {
-  sta::redirect_string_begin
-  report_slews -scenes TT -digits 2 $pin
-  set text [sta::redirect_string_end]
-  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
-    error "unread slew report: $text"
-  }
-  return [expr {max($rise, $fall)}]
-}
-
 # swaps on one register's clock path, undone where the slacks suffer
 proc clock_swaps {pin flavour levels done} {
   set setup_before [expr {min([sta::worst_slack -max], 0.0)}]
