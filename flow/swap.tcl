@@ -57,12 +57,16 @@ proc swap {inst flavour} {
   return 1
 }
 
-# Setup: every cell on a failing path goes to SLVT, worst paths first.
+# Setup: every cell on a path with less than 3 ps of slack goes to SLVT,
+# worst paths first. Later swaps keep that floor. On route-5's block, a clock
+# swap that took setup from +0.52 ps towards zero in this stage's timing
+# left -0.31 ps at sign-off, on a clock gate's enable from sh_ready.
+set setup_floor 3.0
 set setup_swaps 0
-for {set round 0} {$round < 50 && [sta::worst_slack -max] < 0} {incr round} {
+for {set round 0} {$round < 50 && [sta::worst_slack -max] < $setup_floor} {incr round} {
   set count 0
   set setup_insts [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_floor] {
     foreach inst [path_insts $path] {
       dict set setup_insts [get_full_name $inst] $inst
     }
@@ -111,7 +115,7 @@ for {set round 0} {$round < 10 && [sta::worst_slack -min] < 0} {incr round} {
   }
   foreach inst [dict values $hold_insts] {
     set master [get_property $inst ref_name]
-    set setup_before [expr {min([sta::worst_slack -max], 0.0)}]
+    set setup_before [expr {min([sta::worst_slack -max], $setup_floor)}]
     if {![swap $inst R]} continue
     if {[sta::worst_slack -max] < $setup_before} {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
@@ -147,7 +151,7 @@ proc clock_path_insts {pin} {
 
 # swaps on one register's clock path, undone where the slacks suffer
 proc clock_swaps {pin flavour levels done} {
-  set setup_before [expr {min([sta::worst_slack -max], 0.0)}]
+  set setup_before [expr {min([sta::worst_slack -max], $::setup_floor)}]
   set hold_before [expr {min([sta::worst_slack -min], 0.0)}]
   set swapped {}
   foreach inst [lrange [clock_path_insts $pin] 0 [expr {$levels - 1}]] {
