@@ -356,11 +356,73 @@ above it) before the final block is judged. With default activity instead of the
 (``analyze_power_grid`` alone), the same analysis gave 155 mW and a drop of 24%, which is why
 activity is read first.
 
+Fixes tried afterwards on this block
+-----------------------------------
+
+Four later fixes were checked on this block's Vt-swap database before a new layout.
+
+The rtl comparison failed because synthesis widens the tag walker's three-entry slot pipeline
+(``read_slot``) into one memory word, so that the flops of entries 1 and 2 are named
+``read_slot[0][2]`` to ``read_slot[0][5]``. The comparison paired them by name with entry 0 and
+reported a difference, and that clash also kept it from pairing the merged registers behind
+it, which were the 2,069 unmatched ones. The netlist itself was right (equiv and gatesim pass).
+Finish now renames the four flops to their own entries. With that, ``signoff run --only
+rtl,equiv`` on a renamed copy of the final database proved 13,539 of 13,539 registers against
+the RTL in full, with no random-run note, and equiv proved 13,292 of 13,292. The same rename of
+``read_lower`` was tried as well and made it worse (2,015 registers), since the RTL's
+``read_lower[0]`` is merged into ``buffer_address[3]``, so it is not done.
+
+The views read-back failed because each corner's model read its SPEF before its SDC. The SDC
+times the block for its port budgets, the wires reduced at that point kept the 5 fF output load,
+and ``write_timing_model`` then counted the load again. With the SDC read first, the three
+models rebuilt from this block's files agree with flat timing to -3.72 ps at SS, -3.97 ps at TT
+and -4.49 ps at FF (worst ``l2_rready``, a 24 fF output wire), and the read-back
+(``scripts/views_check.py`` on those models) passes.
+
+The swap stage got clock-path swaps, and it now reads the SPEF once for each corner, after which
+its own figures equal sign-off's (setup +0.52 ps, hold -2.33 ps). Run on this block:
+
+.. code-block:: text
+
+   swap: hold round 0, 67 cells to RVT, worst -1.205840987439301
+   swap: 696 port registers, register clock mean 484.9 ps
+   swap: u_param_cache.u_reader.count[0]$_SDFF_PP0_/CLK at +67.5 ps, 4 clock cells to SL, now +35.7 ps
+   swap: 4 hold endpoints, 2 clock cells to SLVT, worst 0.055483395877342905
+   swap: 10 clock cells for port skew, 2 for hold, 1 undone, register clock mean 484.6 ps
+
+``signoff run --only slack,clocks,electrical -j 2`` on that database after finish:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - Vt-swap block
+     - with the clock swaps
+   * - setup at SS
+     - +0.52 ps
+     - -0.31 ps, 1 endpoint (``sh_ready`` to a clock gate's ``ENA``)
+   * - hold, worst corner
+     - -2.3 ps at FF, 23 endpoints
+     - +0.06 ps, met at every corner
+   * - port registers over 50 ps
+     - 4 of 696, 64.2 ps
+     - none
+   * - clock pin slew at TT
+     - 61.5 ps, 1 pin
+     - 61.5 ps, 1 pin
+   * - data slew at SS
+     - 344.5 ps, 1 pin
+     - 344.5 ps, 1 pin
+
+The clock swaps were allowed to take setup down to zero in the stage's own timing, and sign-off
+then read -0.31 ps on a path that the stage had above zero. The stage now keeps setup 3 ps above
+zero through every swap. The two slew misses need a larger driver, so they stay for the next
+layout.
+
 Open
 ----
 
-* Hold at FF (-2.3 ps, 23 endpoints) and one slew pin, which need buffers and a reroute that fits
-  a session; port clock skew and clock slew.
+* One data slew pin and one clock pin slew, which need a larger driver and a reroute.
 * The IR drop with the new M8 pitch, on a new layout.
-* The cause of the rtl comparison's miss.
 * The clock tree still misses the plan's 350 ps and 50 ps at SS.
