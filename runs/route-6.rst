@@ -87,9 +87,9 @@ extracted wires the block reads far worse than the global route's +1.66 ps promi
    * - swap stage: setup, slew, hold swaps
      - 239, 4, 719
      - 239, 2, 1,157
-   * - port registers moved into 40 ps
-     - 8 (test on route-5's block)
-     - 12 of 14 over, 20 clock cells
+   * - port registers over 40 ps from the mean, clock swaps
+     - 8, 10 clock cells (test on route-5's block)
+     - 13, 20 clock cells, u_reader.entry_data[138] left at +53.5 ps
    * - stage time (s)
      - 325
      - 686
