@@ -20,7 +20,14 @@ are the rest of `make signoff`). The full `signoff` run (signoff 1.6d) ended in 
 23 checks passed, routing, DRC, LVS, gatesim and power among them, and setup met at +0.52 ps. Hold
 misses by 2.3 ps at FF on 23 endpoints, one pin by 24.5 ps of slew, the port clock skew (64.2 ps)
 and clock slew at TT (61.5 ps), the IR drop (VSS 4.70%) and the rtl comparison. Each stands in
-`signoff/pending` with its cause, and the run record is `runs/route-5.rst`. Since that run the flow
+`signoff/pending` with its cause, and the run record is `runs/route-5.rst`. Checked afterwards on
+that block: finish now gives the tag walker's slot-pipeline flops their own entries' names, after
+which the rtl comparison proves every register; the timing models no longer count the output load
+twice, after which the views agree with flat timing to 4.5 ps; and clock-path Vt swaps met hold and
+the port clock skew at sign-off (`runs/route-5.rst`, Fixes tried afterwards on this block).
+Run route-6, a `make signoff` from a clean checkout with the new grid, reached the swap stage with
+setup at -25.8 ps, hold at -0.63 ps and 59 slew pins, because the extracted wires read 115 ps worse
+than global route (`runs/route-6.rst`); its sign-off result is not yet recorded. Since that run the flow
 puts seven M8 supply pairs at a 24.0 um pitch (commit 98bef95) for the IR drop north of the
 central macros, which has not yet been laid out. The macros have a typical Liberty view only, so
 every timing and power figure that includes them is an estimate.
