@@ -101,8 +101,34 @@ pins are left because their drivers are. Both need buffers and sizing after rout
 flow can only do with a reroute that takes most of a full pass, or a global-route estimate that
 matches the extraction, which this run shows it does not.
 
-The sign-off run of ``make signoff`` had started when this record was written, so its result is
-not in this record.
+Sign-off
+--------
+
+The ``signoff`` run of ``make signoff`` (signoff 1.6d, ``-j 8``, 2,306 s) ended in SIGNOFF FAIL
+with 23 checks passed, among them routing, DRC, LVS, gatesim, equiv, grid, power, macros and
+mutants.
+
+.. code-block:: text
+
+   FAIL  rtl          6 of 7 items passed, 730 s
+           fail pending/registers: nothing fails under the pending row vit:rtl:registers: remove the row
+   FAIL  slack        33 of 36 items passed, 920 s
+           fail setup/func/SS: -0.037401 ns (at least 0), l2_rvalid to u_param_cache.u_reader.l2_rready$_SDFF_PN0_/D; 11 of 27894 endpoints miss
+           fail hold/func/SS: -0.000625 ns (at least 0), u_param_cache.u_sequencer.stage_bank[2]$_DFF_P_/QN to u_param_cache.c2_quads[4]$_DFF_P_/SI
+   OPEN  electrical   slew/func/SS: 59 pins over; worst _095030_/A 0.4741 ns (at most 0.32)
+   OPEN  ir           drop/VSS: 4.1553 % (at most 3), 29.1 mV at clkbuf_3_7__f_u_param_cache.gated_clock_regs (101.358, 152.28)
+   OPEN  clocks       port_skew/func/SS/clk: 0.050909 ns (at most 0.05), u_param_cache.u_reader.entry_data[138]$_DFF_P_/CLK; 1 of 696
+                      port_skew/func/FF/clk: 0.058299 ns (at most 0.05), u_param_cache.u_reader.count[0]$_SDFF_PP0_/CLK; 3 of 696
+                      slew/func/TT: 79.021 ps (at most 60), u_param_cache.c1_quads[42]$_DFF_P_/CLK; 2 of 13291 pins over
+   FAIL  record       fail setup_slack_ns: -0.037401, recorded as 0.000524 (within 0.02)
+
+The rtl comparison now proves the final netlist against the RTL, and only its stale pending row
+fails, which is removed. Sign-off reads setup 11.6 ps worse than the swap stage, on a port path
+(``l2_rvalid``) whose budget counts from the mean clock arrival, which the swap stage's session
+takes once before the swaps. The seven M8 pairs took the VSS drop from 4.70% to 4.16% at the same
+clock buffer, so the drop there builds up below M8. Port skew is down from 64.2 ps to 50.9 ps at
+SS but not under 50 ps at TT and FF, because the stage aims at 40 ps in its own timing, whose mean
+(489.7 ps with derates) differs from sign-off's (455.7 ps).
 
 Open
 ----
@@ -110,5 +136,8 @@ Open
 * The correlation of global-route parasitics with the extraction (a 115 ps gap, growing from run
   to run) is the first cause of the setup and slew misses, and needs its own study before the
   next layout.
-* Setup -25.8 ps and 59 slew pins after the swap stage; hold -0.63 ps.
-* IR drop, port skew and clock slew on this layout are waiting for the sign-off run.
+* Setup -37.4 ps (11 endpoints), 59 slew pins and hold -0.6 ps at SS, which need sizing and
+  buffers with a reroute.
+* VSS drop 4.16% in the strip north of the central macros, which needs more strap below M8.
+* Port skew (50.9 to 58.3 ps) and clock slew at TT (79.0 ps, 2 pins).
+* The record of ``runs/signoff.csv`` still holds route-5's figures.
