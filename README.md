@@ -25,9 +25,11 @@ that block: finish now gives the tag walker's slot-pipeline flops their own entr
 which the rtl comparison proves every register; the timing models no longer count the output load
 twice, after which the views agree with flat timing to 4.5 ps; and clock-path Vt swaps met hold and
 the port clock skew at sign-off (`runs/route-5.rst`, Fixes tried afterwards on this block).
-Run route-6, a `make signoff` from a clean checkout with the new grid, reached the swap stage with
-setup at -25.8 ps, hold at -0.63 ps and 59 slew pins, because the extracted wires read 115 ps worse
-than global route (`runs/route-6.rst`); its sign-off result is not yet recorded. Since that run the flow
+Run route-6, a `make signoff` from a clean checkout with the new grid, ended in SIGNOFF FAIL with
+23 checks passed and the rtl comparison proved. Its extracted wires read 115 ps worse than global
+route, so setup misses by 37.4 ps on 11 endpoints, 59 pins break the slew limit and hold misses by
+0.6 ps at SS; the VSS drop is 4.16%, port skew 50.9 to 58.3 ps and clock slew 79.0 ps at TT
+(`runs/route-6.rst`). Route-5's block therefore stays the best one, and the table gives its figures. Since that run the flow
 puts seven M8 supply pairs at a 24.0 um pitch (commit 98bef95) for the IR drop north of the
 central macros, which has not yet been laid out. The macros have a typical Liberty view only, so
 every timing and power figure that includes them is an estimate.
@@ -55,7 +57,7 @@ every timing and power figure that includes them is an estimate.
 | clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 451.7 ps, 125.4 ps (missed) | `make clock-tree`, run route-5 |
 | flat timing of the one level, every mode and corner | slack at least 0 | setup -0.7 ps at SS on 1 endpoint (sign-off +0.52 ps), hold -2.3 ps at FF (missed) | `make flat-timing`, run route-5 with the Vt-swap ECO |
 | hand-off views read back, port timing against flat | within 5 ps | outputs up to 15.2 ps later in the SS model, 9.8 at TT, 6.8 at FF (missed); pins, sides, layers and supplies as planned | `make views-check`, run route-5 |
-| final netlist against the RTL | matches | 2 registers differ, 2,069 unmatched (missed, cause not yet found) | full `signoff` (rtl), run route-5 |
+| final netlist against the RTL | matches | every register proved (13,539 on route-5's renamed block, run route-5; route-6's full run too) | `signoff` (rtl), runs route-5 and route-6 |
 | reciprocal monotonic, within one ulp | | yes, 0.52 ulp worst | `make model-check` |
 | bench mutants caught | 85% of all, 70% of control | 96.7%, 95% (two survivors, argued in runs/bench-3.rst) | `signoff --only ...,mutants`, run bench-4 |
 | line and branch coverage | 90% | 100%, 100% | `signoff --only ...,coverage`, run bench-4 |
