@@ -24,6 +24,100 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $gates clock gates resized"
+
+# A gate serves registers wherever placement put them, and 126 of the 340
+# gates' sinks spread over more than 50 um (the placement of run route-6: the
+# parameter cache's unit gate 714 registers and 165 gates over 303 um, the
+# tag copies' gates 78 registers over 130 to 140 um). The builder gives each
+# such gate a wide subtree of its own, which sets the deepest branches that
+# every other branch is padded to. A gate whose sinks span more than 60 um
+# (half-perimeter) is cloned: its sinks are bisected along the longer side
+# until each group spans at most 50 um or holds fewer than eight sinks, and
+# each group gets its own copy of the gate, on the same clock, enable and
+# test enable, at the group's centre.
+set units [$block getDbUnitsPerMicron]
+proc sink_span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+               [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc bisect_sinks {sinks limit} {
+  lassign [sink_span $sinks] width height
+  if {$width + $height <= $limit || [llength $sinks] < 8} {
+    return [list $sinks]
+  }
+  set axis [expr {$width > $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [bisect_sinks [lrange $sorted $half end] $limit]]
+}
+set clone_limit [expr {60 * $units}]
+set group_limit [expr {50 * $units}]
+# register gates first, then the unit gates above them, which see the
+# register gates' new places
+set gate_order {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set level 0
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set level 1
+      }
+    }
+  }
+  lappend gate_order [list $level $inst]
+}
+set cloned 0
+set clones 0
+foreach entry [lsort -integer -index 0 $gate_order] {
+  set inst [lindex $entry 1]
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] < 8} continue
+  lassign [sink_span $sinks] width height
+  if {$width + $height <= $clone_limit} continue
+  set groups [bisect_sinks $sinks $group_limit]
+  if {[llength $groups] < 2} continue
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $gate_master [$inst getName]_clone_$index]
+      set gate_net [odb::dbNet_create $block [$net getName]_clone_$index]
+      $gate_net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$gate findITerm GCLK] connect $gate_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $gate_net
+      }
+      incr clones
+    }
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    $gate setLocation [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+  incr cloned
+}
+puts "cts: $cloned clock gates cloned, $clones copies"
+global_connect
 detailed_placement
 
 # The tree builder gives macros a tree of their own, clocked well apart from

@@ -47,7 +47,16 @@ foreach round {1 2 3} {
   repair_timing -hold -hold_margin $hold_margin
   puts "groute round $round: [expr {$cells_design - $cells_before}] cells from electrical repair, [expr {$cells_setup - $cells_design}] from setup repair, [expr {[llength [$block getInsts]] - $cells_setup}] from hold repair"
   report_hold_buffers groute
+  # where each round's gain goes: the repair's own estimate, the legalised
+  # cells on their old routes, and the reroute
+  puts "groute round $round: after repair"
+  report_worst_slack -max
+  report_worst_slack -min
   detailed_placement
+  estimate_parasitics -global_routing
+  puts "groute round $round: after legalisation"
+  report_worst_slack -max
+  report_worst_slack -min
   global_route -end_incremental -congestion_report_file $build/groute/congestion_repair_$round.rpt
   check_placement
 
