@@ -153,9 +153,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# M5 straps over each macro reach its M4 supply bars
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# M5 straps over each macro reach its M4 supply bars. The macro grid takes no
+# halo of its own, so that the core grid's straps run to the macro's edge.
+# With the placement halo there too, the first row above a macro (its VSS
+# rail on the halo's edge, y = 152.28 um above the central banks) lost its
+# M2-to-M5 vias, was fed along the rail from outside the bank row, and held
+# the block's worst VSS drop (run route-5: 4.70%, route-6: 4.16% at
+# sign-off). On route-6's tree stage the estimate went from 2.91% to 2.04%.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros -halo {0 0 0 0}
 add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_strap width] \
   -spacing [dict get $macro_strap spacing] -pitch [dict get $macro_strap pitch] \
   -offset [dict get $macro_strap offset]
