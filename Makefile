@@ -224,7 +224,7 @@ FORCE:
 # Own measurements of the targets that signoff does not judge. Each script
 # exits non-zero on a miss or when it cannot run; make -k runs them all.
 .PHONY: measure clock-gating vt-share utilization fourstate scan-shift power clock-tree flat-timing hit-latency
-.PHONY: handoff-power views-check
+.PHONY: handoff-power views-check ir-estimate
 
 MEASURE_STAGE ?= place
 POWER_NETLIST ?= $(BUILD)/synth/vit.v
@@ -278,6 +278,22 @@ flat-timing: $(BUILD)/final/vit.v $(BUILD)/views/vit_SS.spef $(BUILD)/views/vit_
 # hit latency in the bench runs
 hit-latency:
 	$(PYTHON) scripts/hit_latency.py --work $(BUILD)/hit_latency
+
+# Static IR drop estimate of a stage (IR_STAGE, default cts) at SS, from the
+# full load's activity of 'make power' on that stage's netlist, which must run
+# first (POWER_OUT of it as IR_POWER). The final block's drop is sign-off's.
+IR_STAGE ?= cts
+IR_POWER ?= $(BUILD)/power
+IR_SPEF ?=
+
+ir-estimate: $(BUILD)/$(IR_STAGE)/vit.odb
+	@test -f $(IR_POWER)/full.saif.gz || { echo "ir-estimate: no $(IR_POWER)/full.saif.gz, run make power first"; exit 1; }
+	mkdir -p $(BUILD)/ir_$(IR_STAGE)
+	gzip -dc $(IR_POWER)/full.saif.gz >$(BUILD)/ir_$(IR_STAGE)/full.saif
+	IR_DB=$< IR_SAIF=$(BUILD)/ir_$(IR_STAGE)/full.saif IR_SCOPE=TOP/$(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_JSON)'))['bench']['top'])")/dut \
+	  IR_OUT=$(BUILD)/ir_$(IR_STAGE) IR_SPEF=$(IR_SPEF) $(OPENROAD) -no_init -no_splash -threads 4 -exit \
+	  -log $(BUILD)/ir_$(IR_STAGE)/ir.log scripts/ir_estimate.tcl
+	grep -E "^Net|Percentage drop|Worstcase IR drop" $(BUILD)/ir_$(IR_STAGE)/ir.log
 
 # the hand-off views read back as chip integration reads them
 VIEWS_CHECK_OUT ?= $(BUILD)/views_check
