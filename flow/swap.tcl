@@ -100,34 +100,6 @@ foreach line [split $slew_report "\n"] {
 }
 puts "swap: $slew_swaps slew drivers to SLVT, [sta::max_slew_violation_count] slew violations left"
 
-# Hold: cells on a failing path go to RVT, the slowest flavour. A swap that
-# makes the worst setup slack worse, or negative, is undone.
-set hold_swaps 0
-for {set round 0} {$round < 10 && [sta::worst_slack -min] < 0} {incr round} {
-  set count 0
-  # Path objects go stale at the first timing update, so their cells are
-  # collected before any swap.
-  set hold_insts [dict create]
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    foreach inst [path_insts $path] {
-      dict set hold_insts [get_full_name $inst] $inst
-    }
-  }
-  foreach inst [dict values $hold_insts] {
-    set master [get_property $inst ref_name]
-    set setup_before [expr {min([sta::worst_slack -max], $setup_floor)}]
-    if {![swap $inst R]} continue
-    if {[sta::worst_slack -max] < $setup_before} {
-      replace_cell $inst [lindex [get_lib_cells */$master] 0]
-    } else {
-      incr count
-    }
-  }
-  incr hold_swaps $count
-  puts "swap: hold round $round, $count cells to RVT, worst [sta::worst_slack -min]"
-  if {$count == 0} break
-}
-
 # Clock arrival of the port registers. Sign-off holds every register on a
 # port path to 50 ps of the registers' mean arrival, and the routed clock
 # wires put a few beyond it (run route-5: 4 of 696, up to 64.2 ps at SS).
@@ -205,6 +177,104 @@ foreach pin $register_pins {
 }
 set mean [mean_arrival $register_pins]
 puts [format "swap: %d port registers, register clock mean %.1f ps" [llength $port_pins] $mean]
+
+# Setup misses left once the data paths are SLVT: the capturing register's
+# clock leaf goes to RVT, which moves its edge later, or else the launching
+# register's leaf to SLVT, which moves its edge earlier, one level at a time
+# up to two. A swap stays only if the endpoint gains, the worst setup slack
+# does not fall, the worst hold slack stays above -20 ps (or its value before
+# these swaps, if lower), and a port register stays within 40 ps of the mean,
+# which sign-off holds to 50 ps. This runs ahead of the hold swaps, which
+# repair the hold paths that a moved edge shortens: after them nearly every
+# leaf holds some register with less hold slack than one swap moves its edge
+# (on route-6's tree stage with 15 ps more uncertainty, a leaf to RVT gained
+# an endpoint 13 ps and took hold from -4.1 to -15.7 ps, which the hold swaps
+# then repaired).
+proc endpoint_slack {name} {
+  set ends [find_timing_paths -to [get_pins $name] -path_delay max]
+  # in ps, as sta::worst_slack gives it
+  return [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : 1e9}]
+}
+proc port_offset_ok {pin} {
+  if {![dict exists $::port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+    return 1
+  }
+  return [expr {abs([get_property $pin arrival_max_rise] - $::mean) <= 40.0}]
+}
+proc skew_swaps {clock_name endpoint_name flavour} {
+  set clock_pin [get_pins $clock_name]
+  set count 0
+  foreach inst [lrange [clock_path_insts $clock_pin] 0 1] {
+    set setup_before [sta::worst_slack -max]
+    set hold_before [expr {min($::skew_hold_floor, -20.0)}]
+    set slack_before [endpoint_slack $endpoint_name]
+    set master [get_property $inst ref_name]
+    if {![swap $inst $flavour]} continue
+    if {[endpoint_slack $endpoint_name] <= $slack_before + 0.5 || [sta::worst_slack -max] < $setup_before
+        || [sta::worst_slack -min] < $hold_before || ![port_offset_ok $clock_pin]} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      break
+    }
+    incr count
+    if {[endpoint_slack $endpoint_name] >= 0.0} break
+  }
+  return $count
+}
+
+set skew_hold_floor [sta::worst_slack -min]
+set skew_ends [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [get_property $path endpoint]
+  set capture [get_cells -quiet -of_objects $endpoint]
+  set launch [get_cells -quiet -of_objects [get_property $path startpoint]]
+  set capture_clock [expr {$capture eq "" ? "" : [get_pins -quiet [get_full_name $capture]/CLK]}]
+  set launch_clock [expr {$launch eq "" ? "" : [get_pins -quiet [get_full_name $launch]/CLK]}]
+  dict set skew_ends [get_full_name $endpoint] [list \
+    [expr {$capture_clock eq "" ? "" : [get_full_name $capture_clock]}] \
+    [expr {$launch_clock eq "" ? "" : [get_full_name $launch_clock]}]]
+}
+set skew_capture 0
+set skew_launch 0
+dict for {endpoint_name clocks} $skew_ends {
+  lassign $clocks capture_name launch_name
+  if {[endpoint_slack $endpoint_name] >= 0.0} continue
+  if {$capture_name ne ""} {
+    incr skew_capture [skew_swaps $capture_name $endpoint_name R]
+  }
+  if {[endpoint_slack $endpoint_name] < 0.0 && $launch_name ne ""} {
+    incr skew_launch [skew_swaps $launch_name $endpoint_name SL]
+  }
+}
+puts [format "swap: %d setup endpoints, %d capture clock cells to RVT, %d launch clock cells to SLVT, worst %.2f" \
+  [dict size $skew_ends] $skew_capture $skew_launch [sta::worst_slack -max]]
+
+# Hold: cells on a failing path go to RVT, the slowest flavour. A swap that
+# makes the worst setup slack worse, or negative, is undone.
+set hold_swaps 0
+for {set round 0} {$round < 10 && [sta::worst_slack -min] < 0} {incr round} {
+  set count 0
+  # Path objects go stale at the first timing update, so their cells are
+  # collected before any swap.
+  set hold_insts [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach inst [path_insts $path] {
+      dict set hold_insts [get_full_name $inst] $inst
+    }
+  }
+  foreach inst [dict values $hold_insts] {
+    set master [get_property $inst ref_name]
+    set setup_before [expr {min([sta::worst_slack -max], $setup_floor)}]
+    if {![swap $inst R]} continue
+    if {[sta::worst_slack -max] < $setup_before} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    } else {
+      incr count
+    }
+  }
+  incr hold_swaps $count
+  puts "swap: hold round $round, $count cells to RVT, worst [sta::worst_slack -min]"
+  if {$count == 0} break
+}
 
 set clock_swaps 0
 set clock_undone 0
