@@ -116,7 +116,10 @@ route: $(BUILD)/route/vit.odb
 # start from an ECO's own block too (ECO_FROM), but a second round is not in
 # the flow: the incremental router's first pass visits every worker, which
 # costs most of a full pass (run route-5).
-eco_inputs := flow/config.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/route/vit.odb
+# ECO_FROM=swap repairs what the Vt-swap ECO left, on the same wires.
+ECO_FROM ?= route
+export ECO_FROM
+eco_inputs := flow/config.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/$(ECO_FROM)/vit.odb
 
 $(BUILD)/eco/inputs.sha: $(eco_inputs) FORCE
 	$(record_inputs)
@@ -127,7 +130,7 @@ $(BUILD)/eco/inputs.sha: $(eco_inputs) FORCE
 $(BUILD)/eco/vit.odb: $(BUILD)/eco/inputs.sha
 	@rm -f $(@D)/access_pins.txt
 	@for try in 1 2 3; do \
-	  if ECO_FROM=route ECO_STAGE=eco $(call run_openroad,eco,8); then exit 0; fi; \
+	  if ECO_STAGE=eco $(call run_openroad,eco,8); then exit 0; fi; \
 	  cp $(@D)/eco.log $(@D)/eco_try$$try.log; \
 	  pins=$$(sed -n 's/.*DRT-1231\][^/]* \([^ ]*\/[^ ]*\) .*/\1/p' $(@D)/eco.log); \
 	  if [ -z "$$pins" ]; then echo "eco: try $$try failed without DRT-1231"; exit 1; fi; \
