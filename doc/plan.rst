@@ -397,7 +397,12 @@ straps on M5 (10.8 um pitch), M6 (10.8 um) and M7 (21.6 um) to a mesh of 1.6 um 
 24.0 um pitch from 4.5 um and on M9 at a 32.4 um pitch from 8.1 um, with M5 straps at a 2.16 um
 pitch over each macro to reach its M4 supply pins. The M8 pitch reaches both horizontal edges of
 the core: at 32.4 um the top pair ended 12 um below the north edge, where the tree-stage estimate
-of run route-5 put the worst VSS drop (3.40%). For IR analysis each 256x128 macro draws 4.0 mW and each 256x64 2.5 mW, and the static drop
+of run route-5 put the worst VSS drop (3.40%). The macro grid takes no halo of its own, so the
+core grid's straps run to each macro's edge: with the placement halo there too, the first row
+above the central banks had its VSS rail on the halo's edge, lost its M2-to-M5 vias and was fed
+from the ends of the bank row, which held the worst VSS drop of runs route-5 and route-6 (4.70%
+and 4.16% at sign-off). ``make ir-estimate`` on route-6's tree stage reads 2.91% with the halo and
+2.04% without it (run record route-7). For IR analysis each 256x128 macro draws 4.0 mW and each 256x64 2.5 mW, and the static drop
 must stay under 3% of the supply on each rail. Taps stand at most 25 um apart.
 
 Scan
@@ -594,8 +599,14 @@ setup at -82 ps after repair. Clustering the gates like registers and trimming t
 93.3 ps on a copy of the same placed block, with 2,063 hold buffers in a hold-only repair against
 4,414 (run record route-4). That tree still misses both targets, and its latest registers are in
 the widest single-gate trees (710 registers over 303 um behind the parameter cache's unit gate).
-Gate clones for those nets, or tree roots placed at their gates, are the next change, and they are
-outside the builder's options.
+Cloning every gate whose sinks span more than 60 um (one copy for each group within 50 um, 441
+copies of 104 gates) took the same placed block to 409.9 ps and 73.4 ps, with 1,371 hold buffers
+against 2,007, but carried the ungated tree out to 781 gates and doubled the builder's delay
+buffers, so that standard-cell power at SS rose from 3.030 to 3.939 mW at idle and from 8.726 to
+10.864 mW at partial load, over both ratios (run record route-7). The flow therefore does not
+clone. A tree that balances a gated branch with delay below its gate, where the padding stops with
+the gate, is the change that both targets and the power ratios allow; the builder has no option
+for it.
 
 RTL freeze
 ----------

@@ -1,0 +1,138 @@
+route-7: the closing run with the global-route study
+====================================================
+
+This run is ``make signoff JOBS=8`` in a fresh clone with an empty build folder. It started at
+commit ``1edb317``, whose tree stage cloned the wide clock gates; that tree broke both power
+ratios (below), so the run was stopped in its tree stage and started again at commit ``c31f105``,
+which takes the cloning out and keeps the global-route reports of ``1edb317``. Synthesis,
+floorplan, scan and placement were not run again, since their inputs had not changed. RTL,
+synthesis, floorplan and tree are those of route-6 (same netlist, 2,007 hold buffers at the tree
+stage, +5.82 ps setup and -3.23 ps hold on placement parasitics). Before the swap stage ran, the
+clone took ``flow/swap.tcl`` of commit ``a65e284`` (setup by clock-edge swaps), which no earlier
+stage reads.
+
+Stage times
+-----------
+
+Wall time from each stage's ``time.txt``; detailed route on 14 threads, the other OpenROAD stages
+on 4.
+
+.. code-block:: text
+
+   synth         98.4 s     0.65 GB
+   floorplan     72.5 s     1.47 GB
+   scan          53.6 s     0.74 GB
+   place        126.7 s     1.12 GB
+   cts          540.9 s     3.08 GB
+   groute     2,025.0 s     4.47 GB
+
+Tree-stage trials on route-6's placement
+----------------------------------------
+
+A copy of route-6's flow up to the tree stage (same commit, same results) served as the base of
+two trials, each judged at the tree stage with ``make clock-tree``, ``make power`` on the stage's
+netlist with the placement estimate written as SPEF, and the new ``make ir-estimate``.
+
+Clock-gate cloning (commit ``1edb317``). 126 of the 340 gates drive sinks spread over more than
+50 um (the parameter cache's unit gate 714 registers and 165 register gates over 303 um, the tag
+copies' gates 78 registers over 130 to 140 um). Each gate whose sinks span more than 60 um was
+cloned, one copy for each group of at most 50 um: 104 gates, 441 copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - tree stage, estimated wires
+     - route-6's tree
+     - with cloned gates
+   * - register insertion at SS, mean (ps)
+     - 463.9
+     - 409.9
+   * - register skew at SS (ps)
+     - 94.4
+     - 73.4
+   * - clock slew at SS (ps)
+     - 37.3
+     - 27.7
+   * - clock nets, delay buffers placed by the builder
+     - 2,945, 229
+     - 4,382, 465
+   * - hold buffers (on scan links)
+     - 2,007 (649)
+     - 1,371 (525)
+   * - setup / hold after repair (ps)
+     - +5.82 / -3.23
+     - +1.46 / -1.01
+   * - standard-cell power at SS, idle / partial (mW)
+     - 3.030 / 8.726
+     - 3.939 / 10.864
+   * - ratios at SS, idle / partial (limits 0.15 / 0.40)
+     - 0.137 / 0.395
+     - over both
+
+The copies carry the ungated tree out to 781 gates, and the builder pads twice as many branches,
+so idle power rose by 0.91 mW and partial load by 2.14 mW. Both ratios would fail, so the run's
+tree is route-6's. ``signoff run --only equiv`` on the cloned tree stage passed, so cloning itself
+is sound; a tree that balances gated branches below their gates, where padding is gated too, is
+what it would need.
+
+IR drop in the row above the central banks (commit ``7bdba87``). ``make ir-estimate`` on route-6's
+tree stage reads VSS 2.91% and VDD 2.22% at SS, with all instances within 80% of the worst VSS
+drop in one row, y = 152.28 um, x = 92 to 112 um, the first row above the central banks. That
+row's VSS rail lies on the edge of the macro grid's halo, where pdngen removed the M2-to-M5 vias,
+so the rail is fed from the ends of the bank row. With the macro grid's halo at zero, the core
+grid's M5 straps reach that rail, and the estimate reads VSS 2.04% (VDD 2.22%) on the same tree.
+This run was already past its floorplan, so it keeps the old grid; route-6's sign-off read 4.16%
+at the same place.
+
+Global route
+------------
+
+Each round now reports slack after its repair, after legalisation and after the incremental
+reroute (estimated wires, SS, TT and FF loaded).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - round
+     - cells added (electrical, setup, hold)
+     - after repair
+     - after legalisation
+     - after reroute
+     - hold buffers
+   * - before
+     -
+     -
+     -
+     - -17.98 / -17.14
+     - 2,007
+   * - 1
+     - 738, 4, 166
+     - +0.36 / +0.04
+     - +0.36 / +0.04
+     - -76.45 / -37.45
+     - 2,173
+   * - 2
+     - 71, 7, 155
+     - +1.66 / +0.02
+     - +1.66 / +0.02
+     - -16.58 / -0.18
+     - 2,328
+   * - 3
+     - 3, 0, 2
+     - +0.12 / +0.02
+     - +0.12 / +0.02
+     - +0.12 / -7.50
+     - 2,330
+
+Legalisation moves nothing that the estimate sees; the slack is lost in the reroute, and the loss
+follows the number of cells the round added (908, 233, 5). Round 1's electrical repair, 738
+buffers at the 20% slew margin, is most of it. The stage ended at +0.12 ps setup and -7.50 ps hold,
+against route-6's +1.66 / +0.03 from the same tree, so global route does not repeat exactly from
+run to run.
+
+A second global route of the same tree with ``-critical_nets_percentage 30`` in place of 10 (the
+upper layers carry little: M5 16%, M6 24%, M7 6.5% of their capacity) ended at +0.09 / +0.04 ps
+after reroutes of -115.82 and -43.82 ps, with M7 at 6.8%. The share hardly moved any net, and the
+end state differs from this run's by less than the run-to-run spread, so the setting stays at 10.
