@@ -17,7 +17,11 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
-read_spef $build/$from/$design.spef
+# One read for each corner, as in the swap stage: read once for all three,
+# the swap stage read hold 1.7 ps worse than sign-off at FF on route-5's block.
+foreach corner {SS TT FF} {
+  read_spef -corner $corner $build/$from/$design.spef
+}
 
 puts "eco: before repair"
 report_worst_slack -max
@@ -168,7 +172,9 @@ write_checkpoint $stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$stage/$design.spef
-read_spef $build/$stage/$design.spef
+foreach corner {SS TT FF} {
+  read_spef -corner $corner $build/$stage/$design.spef
+}
 puts "eco: after repair"
 report_tns
 report_wns
