@@ -27,6 +27,12 @@ global_route -congestion_iterations 50 -verbose -resistance_aware -critical_nets
   -congestion_report_file $build/groute/congestion.rpt
 
 estimate_parasitics -global_routing
+# The port budgets count from the mean clock arrival, which the SDC takes when
+# it is read; read before any wire was estimated, it took the mean without
+# the clock wires. It is read again on each round's reroute too.
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
 
@@ -61,6 +67,9 @@ foreach round {1 2 3} {
   check_placement
 
   estimate_parasitics -global_routing
+  read_sdc constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
   puts "groute round $round: after the reroute, [clock format [clock seconds] -format %H:%M:%S]"
   report_worst_slack -max
   report_worst_slack -min

@@ -14,6 +14,13 @@ set_false_path -setup -from [get_ports scan_en]
 foreach corner {SS TT FF} {
   read_spef -corner $corner $build/route/$design.spef
 }
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC takes when it is read: read again on the extracted wires. Read before
+# them, the swap stage of run route-7 timed setup at +3.69 ps where sign-off
+# read -9.43 ps (l2_rvalid to l2_rready); read after, -6.30 ps.
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 puts "swap: before"
 report_worst_slack -max
