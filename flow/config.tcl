@@ -136,12 +136,17 @@ set clock_wire_layer M5
 # Repair after the tree, with SS, TT and FF loaded: sign-off times each corner
 # on its own, and the scan flops' SI hold checks at SS and TT are not covered
 # by FF's (run route-2: 3 hold misses at SS and 15 at TT that FF repair left).
+# repair_timing reads its margins in the SDC's unit, ps, so these figures are
+# hundredths of a picosecond: repair stops as soon as a slack is positive.
+# They were meant as 15 ps of hold and 10, 30 and 40 ps of setup margin (the
+# 31 ps gap from global route to extraction in run route-2), and runs route-2
+# to route-7 ran with them as they stand. On route-6's placement the tree
+# stage with 15 ps of hold and 30 ps of setup margin placed 5,348 hold buffers
+# (2,173 on scan links) against 2,007, and reached +8.88 ps setup and +10.17 ps
+# hold (run record route-7), which would crowd the routing that the hold
+# buffers share; the figures stay until a layout with a chosen margin shows
+# what it gains after extraction.
 set hold_margin 0.015
-# Setup margins. After global route run route-2 read WNS -2.9 ps and after
-# extraction of the detailed route -34.1 ps, on the same paths: the global
-# route's parasitics read 31 ps optimistic. The global-route stage therefore
-# repairs with 40 ps of margin (the 31 ps gap rounded up), and the tree stage
-# with 30 ps, so that global route does not start far short.
 set setup_margin 0.010
 set cts_setup_margin 0.030
 set groute_setup_margin 0.040

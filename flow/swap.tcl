@@ -308,6 +308,11 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
   set cell [get_cells -quiet -of_objects $endpoint]
   if {$cell eq ""} continue
   set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  # a macro's clock pin is clk (run route-7: 20 hold misses at FF, all on the
+  # shader buffers' wd_in pins, which this step passed over)
+  if {$clock_pin eq ""} {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/clk]
+  }
   if {$clock_pin ne ""} {
     dict set hold_clock_pins [get_full_name $clock_pin] [get_full_name $endpoint]
   }
