@@ -111,9 +111,13 @@ puts "swap: $slew_swaps slew drivers to SLVT, [sta::max_slew_violation_count] sl
 # port path to 50 ps of the registers' mean arrival, and the routed clock
 # wires put a few beyond it (run route-5: 4 of 696, up to 64.2 ps at SS).
 # Buffers on such a register's clock path go to SLVT if it is late, or to
-# RVT if it is early, from the leaf up to four levels, until it lies within
-# 40 ps. A register's swaps are undone where they worsen the worst setup or
-# hold slack.
+# RVT if it is early, from the leaf up to six levels, until it lies within
+# 30 ps. A register's swaps are undone where they worsen the worst setup or
+# hold slack. The stage reads the slow corner's arrivals, and a register's
+# offset grows at the fast corner, where its wires weigh more: on run
+# route-7, u_param_cache.u_reader.count[0] brought to +37.3 ps at SS stood at
+# +51.1 ps at FF in sign-off, so the stage aims at 30 ps rather than 40.
+set port_aim 30.0
 proc clock_path_insts {pin} {
   set insts {}
   while {1} {
@@ -190,7 +194,7 @@ puts [format "swap: %d port registers, register clock mean %.1f ps" [llength $po
 # register's leaf to SLVT, which moves its edge earlier, one level at a time
 # up to two. A swap stays only if the endpoint gains, the worst setup slack
 # does not fall, the worst hold slack stays above -20 ps (or its value before
-# these swaps, if lower), and a port register stays within 40 ps of the mean,
+# these swaps, if lower), and a port register stays within 30 ps of the mean,
 # which sign-off holds to 50 ps. This runs ahead of the hold swaps, which
 # repair the hold paths that a moved edge shortens: after them nearly every
 # leaf holds some register with less hold slack than one swap moves its edge
@@ -206,7 +210,7 @@ proc port_offset_ok {pin} {
   if {![dict exists $::port_cells [get_full_name [get_cells -of_objects $pin]]]} {
     return 1
   }
-  return [expr {abs([get_property $pin arrival_max_rise] - $::mean) <= 40.0}]
+  return [expr {abs([get_property $pin arrival_max_rise] - $::mean) <= $::port_aim}]
 }
 proc skew_swaps {clock_name endpoint_name flavour} {
   set clock_pin [get_pins $clock_name]
@@ -287,9 +291,9 @@ set clock_swaps 0
 set clock_undone 0
 foreach pin $port_pins {
   set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
-  if {abs($offset) <= 40.0} continue
+  if {abs($offset) <= $port_aim} continue
   set flavour [expr {$offset > 0 ? "SL" : "R"}]
-  set count [clock_swaps $pin $flavour 4 {expr {abs([get_property $pin arrival_max_rise] - $::mean) <= 40.0}}]
+  set count [clock_swaps $pin $flavour 6 {expr {abs([get_property $pin arrival_max_rise] - $::mean) <= $::port_aim}}]
   puts [format "swap: %s at %+.1f ps, %d clock cells to %s, now %+.1f ps" [get_full_name $pin] $offset \
     $count $flavour [expr {[get_property $pin arrival_max_rise] - $mean}]]
   if {$count > 0} {incr clock_swaps $count} else {incr clock_undone [expr {-$count}]}
