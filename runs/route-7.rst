@@ -25,6 +25,8 @@ on 4.
    place        126.7 s     1.12 GB
    cts          540.9 s     3.08 GB
    groute     2,025.0 s     4.47 GB
+   route      5,470.8 s    37.23 GB
+   swap         372.2 s     3.94 GB
 
 Tree-stage trials on route-6's placement
 ----------------------------------------
@@ -136,3 +138,88 @@ A second global route of the same tree with ``-critical_nets_percentage 30`` in 
 upper layers carry little: M5 16%, M6 24%, M7 6.5% of their capacity) ended at +0.09 / +0.04 ps
 after reroutes of -115.82 and -43.82 ps, with M7 at 6.8%. The share hardly moved any net, and the
 end state differs from this run's by less than the run-to-run spread, so the setting stays at 10.
+
+Detailed route and swap stage
+-----------------------------
+
+Detailed routing ended with no violation after seven passes (24,100 / 2,263 / 1,358 / 67 / 1 / 1
+/ 0), 685,451 um of wire and 1,157,345 vias, in 91 minutes on 14 threads; route-6 took 239
+minutes for the same work on a machine that was busy beside it. On the extracted wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - (ps)
+     - route-6
+     - route-7
+   * - global route's end, setup / hold
+     - +1.66 / +0.03
+     - +0.12 / -7.50
+   * - extracted, setup (TNS) / hold
+     - -113.6 (-0.95 ns) / -31.2
+     - -76.24 (-0.74 ns) / -20.69
+   * - slew pins over 320 ps at SS
+     - 60
+     - 5, worst 339.9 ps
+   * - swap stage: setup, slew, hold swaps
+     - 239, 2, 1,157
+     - 271, 1, 1,181
+   * - swap stage's own end, setup / hold
+     - -25.81 / -0.63
+     - +4.27 / -3.51
+
+The gap from global route to extraction was 76 ps on setup and 13 ps on hold, against 115 and 31
+ps in route-6. One round of data-path swaps took setup to +13.37 ps and cleared every slew pin.
+
+Sign-off
+--------
+
+The ``signoff`` run of ``make signoff`` (signoff 1.6d, ``-j 8``) ended in SIGNOFF FAIL with 25
+checks passed, among them routing, drc, lvs, gatesim, equiv, rtl, power, macros, mutants and
+record.
+
+.. code-block:: text
+
+   FAIL  electrical  only the pending slew row, which no longer fails (no pin over its limit)
+   OPEN  slack       setup/func/SS -9.43 ps, l2_rvalid to u_param_cache.u_reader.l2_rready, 3 of 27,894 endpoints
+                     hold/func/FF and hold/shift/FF -3.5 ps, u_writer.buffer_data[24] to
+                     g_shader_buffer[1] wd_in[24], 20 endpoints; hold at SS +0.2 ps, TT +2.5 ps
+   OPEN  ir          drop/VSS 3.65% (25.5 mV) at clkbuf_3_7__f_u_param_cache.gated_clock_regs (101.4, 152.3)
+   FAIL  clocks      port_skew/func/FF 51.1 ps (u_param_cache.u_reader.count[0], 2 of 696); the pending
+                     clock-slew row no longer fails (48.1 ps at TT)
+
+   figures: placed_cells 89,047, cell_area 13,731 um2, wire 685,452 um, vias 1,157,345,
+            power 76.96 mW (51.12 mW macros), ir_drop 3.65%
+
+The swap stage timed setup at +4.27 ps where sign-off read -9.43 ps. The port budgets count from
+the registers' mean clock arrival, which the SDC takes when it is read, and the stage read the SDC
+before the extracted SPEF. Read again after it, the same database times -6.30 ps on the same three
+endpoints (commit ``3e62a0a``, which does the same in the global-route, route and ECO stages).
+The 20 hold misses are all on the shader buffers' write-data pins; the stage's hold clock swaps
+looked for a ``CLK`` pin and passed over the macros' ``clk`` (commit ``f44084e``).
+
+``make final-measure`` on the same block:
+
+.. code-block:: text
+
+   CLOCK GATING PASS 99.45%    VT SHARE PASS 0.42% SLVT    UTILIZATION PASS 62.57%
+   FOURSTATE PASS              SCAN SHIFT PASS 8 chains    POWER PASS
+   CLOCK TREE FAIL             FLAT TIMING FAIL            HIT LATENCY PASS 24 cycles
+   VIEWS CHECK FAIL            (FF: l2_rready arrival 406.4 ps in the model, 411.9 ps flat, 5 ps allowed)
+
+   corner  clock pins       count   min ps  mean ps   max ps  skew ps
+   SS      registers        13291    395.9    447.6    514.4    118.5
+   SS      port registers     647    425.4    443.4    484.0     58.7
+
+   load                         SS cells  SS macros   TT cells  TT macros
+   idle                           3.0943    11.7912     1.7928    11.7912
+   partial                        8.7692    14.2966     9.1704    14.2966
+   full, paced                   22.0708    21.8695    25.6396    21.8695
+
+   ratio                  SS       TT    limit
+   idle / full         0.140    0.070     0.15
+   partial / full      0.397    0.358     0.40
+
+Flat timing, which reads each mode's SDC after the SPEF, reads setup -6.3 ps at SS on the same 3
+endpoints (3.1 ps less than sign-off) and hold -3.5 ps at FF on 20, as sign-off does.
