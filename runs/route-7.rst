@@ -223,3 +223,72 @@ looked for a ``CLK`` pin and passed over the macros' ``clk`` (commit ``f44084e``
 
 Flat timing, which reads each mode's SDC after the SPEF, reads setup -6.3 ps at SS on the same 3
 endpoints (3.1 ps less than sign-off) and hold -3.5 ps at FF on 20, as sign-off does.
+
+The swap stage again on the same routed block
+----------------------------------------------
+
+The routed block was taken through the swap stage twice more, each followed by ``make finish
+views`` and a full ``signoff`` run (signoff 1.6d, ``-j 8``), with the stage's fixes as they landed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - sign-off
+     - swap of ``a65e284``
+     - with ``f44084e``
+     - with ``f9995a7``
+   * - setup at SS (ps)
+     - -9.43, 3 endpoints
+     - +4.16
+     - +4.84
+   * - hold, worst corner (ps)
+     - -3.5 at FF, 20 endpoints
+     - +0.006 at FF
+     - +0.006 at FF
+   * - port registers from the mean, worst (ps)
+     - 51.1 at FF, 2 of 696
+     - 51.1 at FF, 2 of 696
+     - 49.8
+   * - clock slew at TT (ps)
+     - 48.1
+     - 48.1
+     - 47.2
+   * - VSS drop
+     - 3.65%
+     - 3.65%
+     - 3.65%
+   * - checks passed
+     - 25
+     - 25
+     - 25, the rest only stale pending rows and the IR drop
+
+``f44084e`` reads the SDC again after the extracted SPEF, so the stage times the port paths
+against the mean clock arrival on the extracted wires (its own setup then stopped at +4.56 ps,
+3 ps above zero), and lets the hold clock swaps reach the macros' ``clk`` pins (hold from -3.51
+to +0.0055 ps, 3 clock cells to SLVT). ``f9995a7`` aims the port registers at 30 ps from the mean
+at SS with up to six clock cells each (``u_param_cache.u_reader.count[0]`` from +69.2 to +31.1 ps,
+14 clock cells in all), after which port skew passes at every corner. On that last block the
+sign-off figures are: setup +4.84 ps (SS), +119.6 (TT), +181.9 (FF); hold +0.22 (SS), +2.53 (TT),
++0.006 ps (FF); port skew 49.8 ps; clock slew 47.2 ps; power 76.98 mW (51.12 mW in the macros);
+VSS drop 3.65%. Nothing fails but the VSS drop and the pending rows that no longer match a miss,
+which are removed (commit ``14c37d8``), so with them gone the same run reads SIGNOFF OPEN on the
+VSS drop alone.
+
+Margins and the global-route estimate
+-------------------------------------
+
+``repair_timing`` reads ``-setup_margin`` and ``-hold_margin`` in the SDC's unit, ps. A repair of
+route-6's tree stage with ``-setup_margin 15`` took setup from +5.62 to +16.90 ps, so the flow's
+0.010 to 0.040 have been hundredths of a picosecond, and each global-route round stops just above
+zero (+0.09 to +1.78 ps above). A tree and global route with the margins meant (15 ps hold, 30 ps
+setup at the tree, 40 ps at global route) placed 5,348 hold buffers at the tree stage against
+2,007 and still lost its gain in the first reroute (+9.59 / +15.00 ps to -101.46 / -80.38 ps), so
+that trial was stopped and the figures stay as they have run (``flow/config.tcl`` says so).
+
+A comparison of the global-route estimate with the extraction, made in a fresh session from the
+routed database and the saved guides, is not usable: its launch clock arrivals came out about
+600 ps earlier than the extraction's, so it did not rebuild the clock's wires as the stage had.
+Per net, that estimate's capacitance was 13% above the extraction's (median ratio 0.58 on the
+many short nets) and its resistance 20% above. A correlation needs the global-route stage to write
+its own estimate as SPEF, which is the next change there.
