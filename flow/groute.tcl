@@ -80,4 +80,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_guides $build/groute/$design.guide
+# The stage's own estimate as SPEF, for its correlation with the extraction
+# of the detailed route (a fresh session from the guides does not rebuild
+# the clock's wires as this one has them, run route-7).
+estimate_parasitics -global_routing -spef_file $build/groute/$design.spef
 write_checkpoint groute
