@@ -3,10 +3,10 @@ Varying iterator integration notes
 
 The varying iterator (``vit``) is delivered as one flat hard block on ASAP7, with one clock at
 1.0 GHz, eight SRAM macros inside, full scan and a single supply pair. The figures below come from
-run route-2 (the whole flow to GDS of the RTL of commit ``0ca1fba``) or run route-5 (the frozen RTL
-with its fix, commit ``dfc4f0a``, routed and repaired by Vt swaps), as each row says, and they will change
-with the closing run. The block is not signed
-off, and the open items are listed at the end.
+run route-2 (the whole flow to GDS of the RTL of commit ``0ca1fba``) or runs route-5 and route-7 (the
+frozen RTL with its fix, commit ``dfc4f0a``, routed and repaired by Vt swaps), as each row says, and
+they will change with the closing run. The block is not signed off, and the open items are listed
+at the end.
 
 Hand-off views
 --------------
@@ -123,21 +123,21 @@ every corner.
      - macros (mean)
      - source
    * - SS
-     - 397.1 to 522.5 ps (451.7 ps)
-     - 378.9 ps
-     - ``make clock-tree`` on the final block of run route-5, extracted wires
+     - 395.9 to 514.4 ps (447.6 ps)
+     - 378.5 ps
+     - ``make clock-tree`` on the final block of run route-7 (``make signoff``), extracted wires
    * - TT
-     - 290.5 to 402.0 ps (334.6 ps)
-     - 280.7 ps
+     - 289.9 to 391.5 ps (331.2 ps)
+     - 279.8 ps
      - the same
    * - FF
-     - 232.2 to 335.3 ps (270.0 ps)
-     - 226.6 ps
+     - 232.0 to 329.7 ps (266.9 ps)
+     - 225.5 ps
      - the same
 
-Run route-5's block is the detailed route before its Vt-swap ECO, which swaps no clock cell, and a
-later ECO's hold buffers would not move the
-clock arrivals.
+Route-7's block with the later swap stage (commit ``f9995a7``) took 17 more clock cells to SLVT,
+14 of them for port registers over 30 ps from the mean and 3 for hold at the shader buffers; the
+stage's own mean at SS moved by 0.3 ps, and sign-off's register mean at SS is 447.3 ps there.
 
 The port budgets below count from the mean arrival at the registers, so a chip tree that balances
 the block's pin to its mean insertion delay meets the block where the budgets assume.
@@ -229,36 +229,31 @@ of the typical view.
 Open items
 ----------
 
-The following stand in ``signoff/pending``, with the figures of run route-5 (the detailed route's
-block with the Vt-swap ECO).
+The following stand in ``signoff/pending``, with the figures of run route-7 with the swap stage of
+commit ``f9995a7``, whose sign-off run fails on the first alone.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
    * - item
-     - figure (run route-5)
-   * - hold
-     - -2.3 ps at FF on 23 endpoints, in both modes; SS and TT met
-   * - slew
-     - one pin at 344.5 ps at SS (``u_param_cache.c2_varyings[1]``)
-   * - clock at the ports
-     - 4 of 696 port registers more than 50 ps from the mean arrival at SS (worst 64.2 ps, on the
-       ``l2_rvalid`` path); one clock pin at 61.5 ps of slew at TT
+     - figure (run route-7)
    * - static IR drop
-     - VSS 4.70% at (101.4, 152.3) um, north of the central macro row; the grid has been changed
-       since (M8 pairs every 24.0 um) and not yet laid out
-   * - RTL comparison
-     - 2 registers differ and 2,069 are unmatched in sign-off's rtl check; cause not yet found
+     - VSS 3.65% at (101.4, 152.3) um, in the first row above the central banks; the macro grid has
+       since lost its halo (tree-stage estimate 2.04%), not yet laid out
+   * - clock tree
+     - register insertion 447.6 ps and skew 118.5 ps at SS, against the plan's 350 ps and 50 ps
    * - timing models
-     - output arrivals up to 15.2 ps later than flat timing at SS (``make views-check``)
+     - the FF model's output arrival at ``l2_rready`` is 5.5 ps earlier than flat timing, against a
+       tolerance of 5 ps (``make views-check``)
 
 These are open for integration as well:
 
-- The block's timing models, SPEF and hand-off power come from route-5's block with the Vt-swap
-  ECO, and its port timing will change with the next ECO's buffers.
-- The clock tree misses the plan's targets of 350 ps insertion and 50 ps skew at SS (451.7 ps and
-  125.4 ps on route-5's routed block), so the chip's tree balances to a later and wider pin than
+- The block's timing models, SPEF and hand-off power come from route-7's block with the swap
+  stage of its ``make signoff`` run (commit ``a65e284``); the later swap stage changed only Vt
+  flavours, so the wires and SPEF stand, and the models were rebuilt with it by ``make views``.
+- The clock tree misses the plan's targets of 350 ps insertion and 50 ps skew at SS (447.6 ps and
+  118.5 ps on route-7's routed block), so the chip's tree balances to a later and wider pin than
   planned.
 - Hold at the block's outputs is optimistic on the timing models, as described under hand-off
   views.
