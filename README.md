@@ -18,9 +18,11 @@ and signed off (signoff 1.6d). That run passes 25 checks, among them routing, DR
 equiv, rtl, power, macros, mutants and record, with setup +4.84 ps at SS, hold +0.006 ps at FF,
 port skew 49.8 ps and clock slew 47.2 ps. The VSS drop is 3.65% against 3%, in the first row above
 the central banks, whose rail lost its vias at the edge of the macro grid's halo. The flow has
-since built the macro grid without a halo (commit 7bdba87), which takes the tree-stage estimate of
-that drop from 2.91% to 2.04% (`make ir-estimate`); that grid has not yet been laid out and signed
-off. The other failures of that run were pending rows that no longer matched a miss, which are
+since built the macro grid without a halo (commit 7bdba87). Run route-8, a `make signoff` from a
+clean checkout with that grid (`runs/route-8.rst`), reads the VSS drop at 2.79% and passes drc and
+setup (+3.65 ps), but its port registers stand up to 64.7 ps from the mean at FF (33 to 36 of 696
+over 50 ps), one scan link misses hold by 0.7 ps at FF and 14 pins are up to 6.7 ps over the slew
+limit, which route-7's block met after the same swap stage; these stand in `signoff/pending`. The other failures of that run were pending rows that no longer matched a miss, which are
 removed. The macros have a typical Liberty view only, so every timing and power figure that
 includes them is an estimate.
 
@@ -42,7 +44,7 @@ includes them is an estimate.
 | idle standard-cell power, at SS | at most 15% of full | 14.0% at SS (3.094 of 22.071 mW), 7.0% at TT | `make final-measure`, run route-7 (swap stage of a65e284, extracted wires) |
 | partial-load standard-cell power, at SS | at most 40% of full | 39.7% at SS (8.769 mW), 35.8% at TT | `make final-measure`, run route-7 (swap stage of a65e284, extracted wires) |
 | total power, workload | | 76.98 mW, 51.12 mW of it in the macros (estimate) | full `signoff`, run route-7 with the swap stage of f9995a7 |
-| static IR drop per rail | at most 3% | VSS 3.65% at (101.4, 152.3) um (missed); grid changed since (estimate 2.04%), not yet laid out | full `signoff`, run route-7 |
+| static IR drop per rail | at most 3% | VSS 2.79% with the macro grid without halo (route-7, old grid: 3.65%, missed) | full `signoff`, run route-8 |
 | clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | 49.8 ps, 47.2 ps | full `signoff`, run route-7 with the swap stage of f9995a7 |
 | clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 447.6 ps, 118.5 ps (missed) | `make clock-tree`, run route-7 |
 | flat timing of the one level, every mode and corner | slack at least 0 | setup -6.3 ps at SS on 3 endpoints, hold -3.5 ps at FF on 20 (missed; block of the swap stage of a65e284, before its fixes) | `make flat-timing`, run route-7 |
