@@ -176,6 +176,31 @@ proc set_upper_layer_rc {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# The kit's technology LEF gives the cut layers no resistance, so the
+# extraction counted every via as a short. Sign-off's extraction sets each
+# cut layer's resistance first ('signoff help layout': as for ir), to the
+# platform's via figures (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on
+# V6 and V7, 6.3 on V8 and V9). Without them, the swap stage of run route-8
+# read no pin over the slew limit where sign-off read 14 (up to 326.7 ps).
+# Called before every extract_parasitics.
+proc set_cut_resistance {} {
+  global cut_resistance_read
+  set tech [ord::get_db_tech]
+  if {![info exists cut_resistance_read]} {
+    set cut_resistance_read [dict create]
+    foreach layer {V0 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
+      dict set cut_resistance_read $layer [[$tech findLayer $layer] getResistance]
+    }
+  }
+  foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    set cut [$tech findLayer $layer]
+    if {$cut eq "NULL"} {
+      error "cut layer $layer is not in the technology"
+    }
+    $cut setResistance $ohms
+  }
+}
+
 # technology and cell views, for a new database
 proc read_lefs {} {
   global lef_flavours
@@ -217,6 +242,14 @@ proc prepare_design {} {
 # checkpoint of a stage
 proc write_checkpoint {stage} {
   global build design
+  # the database keeps the technology LEF's cut layers as they were read
+  global cut_resistance_read
+  if {[info exists cut_resistance_read]} {
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $cut_resistance_read {
+      [$tech findLayer $layer] setResistance $ohms
+    }
+  }
   write_db $build/$stage/$design.odb
   write_verilog $build/$stage/$design.v
 }
@@ -245,4 +278,53 @@ proc report_hold_buffers {stage} {
     }
   }
   puts "$stage: $total hold buffers, $on_links of them on scan links"
+}
+
+# ECO with buffers on the routed block. The clock mode isolates a clock
+# branch whose wire delay exceeds eco_clock_wire_min (ps) with an SLVT
+# buffer. The buffer itself costs 15 to 20 ps at SS, so only a branch whose
+# wire lost at least twice that can gain; the repair mode works with small margins (ps, and % of the slew
+# and capacitance limits), since its new nets have no parasitics until the
+# incremental route.
+set eco_clock_wire_min 40.0
+set eco_clock_buffer BUFx12f_ASAP7_75t_SL
+set eco_slew_margin 2
+set eco_setup_margin 2.0
+set eco_hold_margin 1.0
+
+# the registers' mean clock arrival (ps, the latest corner loaded)
+proc register_mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# The clock pins of the registers on port paths, which sign-off holds to
+# 50 ps of the registers' mean arrival: those that an input other than the
+# scan enable reaches, and those that reach an output.
+proc port_register_clock_pins {register_pins} {
+  set port_cells [dict create]
+  set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] {get_full_name $port}] scan_en]
+  foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
+    # ports are among them
+    if {[catch {get_cells -quiet -of_objects $pin} cell]} continue
+    if {$cell ne ""} {
+      dict set port_cells [get_full_name $cell] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[catch {get_cells -quiet -of_objects $pin} cell]} continue
+    if {$cell ne ""} {
+      dict set port_cells [get_full_name $cell] 1
+    }
+  }
+  set port_pins {}
+  foreach pin $register_pins {
+    if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend port_pins $pin
+    }
+  }
+  return $port_pins
 }

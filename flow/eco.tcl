@@ -1,10 +1,18 @@
-# ECO on the routed block: timing repair on the extracted wires of the
-# detailed route, then an incremental route of the nets that changed. The
-# second round starts from the first one's block, since the rerouted nets
-# bring parasitics of their own.
+# ECO on the routed block, in one of two modes (ECO_MODE):
+# - clock: port registers whose clock arrives over 30 ps after the
+#   registers' mean get a buffer that drives their clock branch alone, on the
+#   stage of their clock path with the longest wire;
+# - repair (the default): timing and electrical repair.
+# Either way, an incremental route of the nets that changed follows, and the
+# patched block is extracted. The repair starts from the clock ECO's block,
+# since the rerouted clock nets bring arrivals of their own.
 source flow/config.tcl
 set from $::env(ECO_FROM)
 set stage $::env(ECO_STAGE)
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "repair"}]
+if {$mode ni {clock repair}} {
+  error "ECO_MODE must be clock or repair, not $mode"
+}
 read_db $build/$from/$design.odb
 # All three corners: the scan paths' hold checks at SS and TT are not
 # covered by FF's, and sign-off times every corner on its own.
@@ -17,8 +25,13 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
-# One read for each corner, as in the swap stage: read once for all three,
-# the swap stage read hold 1.7 ps worse than sign-off at FF on route-5's block.
+# The input block's extracted wires, read once for each corner, as in the
+# swap stage: read once for all three, the swap stage read hold 1.7 ps worse
+# than sign-off at FF on route-5's block. The extraction is not redone
+# here, since extract_parasitics drops the router's patches from the wires
+# of the session, and the incremental route then found them missing at
+# every pin (run route-8's block: over a million violations at 30% of the
+# first pass).
 foreach corner {SS TT FF} {
   read_spef -corner $corner $build/$from/$design.spef
 }
@@ -30,20 +43,44 @@ read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
-puts "eco: before repair"
+puts "eco: before, $mode mode"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Port registers and their clock offsets from the registers' mean arrival
+# at SS, which sign-off holds to 50 ps at every corner. The offsets grow at
+# FF, where the wires weigh more (run route-8: 57.6 ps at SS, 64.7 at FF),
+# so the clock ECO aims at 30 ps, as the swap stage does.
+set port_aim 30.0
+set register_pins [all_registers -edge_triggered -clock_pins]
+set port_pins [port_register_clock_pins $register_pins]
+set mean [register_mean_arrival $register_pins]
+set late_pins {}
+foreach pin $port_pins {
+  set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+  if {$offset > $port_aim} {
+    lappend late_pins $pin
+  } elseif {$offset < -$port_aim} {
+    puts [format "eco: %s at %+.1f ps, early, which this stage does not move" [get_full_name $pin] $offset]
+  }
+}
+puts [format "eco: %d port registers, register clock mean %.1f ps, %d over %.0f ps late" \
+  [llength $port_pins] $mean [llength $late_pins] $port_aim]
 
 # A block without violations passes through unchanged.
 set file [open $build/$from/drc.rpt]
 set route_violations [regexp -all {violation type} [read $file]]
 close $file
 puts "eco: $route_violations routing violations in $from"
-set violations [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
-  || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0
-  || $route_violations > 0}]
+if {$mode eq "clock"} {
+  set violations [expr {[llength $late_pins] > 0 || $route_violations > 0}]
+} else {
+  set violations [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
+    || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0
+    || $route_violations > 0}]
+}
 if {!$violations} {
   puts "eco: no violation, the block passes through"
   write_checkpoint $stage
@@ -78,13 +115,97 @@ foreach inst [$block getInsts] {
   dict set state_before [$inst getName] [inst_state $inst]
 }
 
-# Repair: slew and capacitance first, with the margin of the earlier stages,
-# then setup and hold at every corner, without removing buffers or swapping
-# pins, which would rewire nets in place.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap
+if {$mode eq "clock"} {
+  # Each late port register's clock path is walked from the register up to
+  # the root. On the stage whose wire delay (the sink pin's arrival less its
+  # driver's) is longest, where the sink is a clock buffer or gate on a net
+  # with other sinks, a buffer beside the driver takes that sink, so that
+  # the branch no longer waits on the rest of the net's wire. On run
+  # route-8's block, the shader-read address registers' path lost 72 ps on
+  # one net of a delay buffer with four sinks spread over 130 um (slews of
+  # 220 to 240 ps at its sinks), and the reader's count registers 89 ps on a
+  # leaf net of eleven sinks. Sinks of one driver within 20 um of each other
+  # share a buffer.
+  set chosen [dict create]
+  foreach pin $late_pins {
+    set best_delay $eco_clock_wire_min
+    set best ""
+    set sink $pin
+    while {1} {
+      set net [get_nets -of_objects $sink]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$driver eq ""} break
+      set driver_cell [get_cells -of_objects $driver]
+      set sink_cell [get_cells -of_objects $sink]
+      set wire [expr {[get_property $sink arrival_max_rise] - [get_property $driver arrival_max_rise]}]
+      set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
+      if {$sink ne $pin && $fanout > 1 && $wire > $best_delay} {
+        set best_delay $wire
+        set best [list [get_full_name $driver] [get_full_name $sink]]
+      }
+      set input [expr {[string match ICG* [get_property $driver_cell ref_name]] ? "CLK" : "A"}]
+      set sink [get_pins -quiet [get_full_name $driver_cell]/$input]
+      if {$sink eq ""} break
+    }
+    if {$best eq ""} {
+      puts [format "eco: %s: no stage with over %.0f ps of wire" [get_full_name $pin] $eco_clock_wire_min]
+      continue
+    }
+    lassign $best driver_name sink_name
+    if {![dict exists $chosen $driver_name] || $sink_name ni [dict get $chosen $driver_name]} {
+      dict lappend chosen $driver_name $sink_name
+      puts [format "eco: %s: %.1f ps of wire from %s to %s" [get_full_name $pin] $best_delay $driver_name $sink_name]
+    }
+  }
+  set clock_buffers 0
+  dict for {driver_name sink_names} $chosen {
+    set driver_inst [$block findInst [lindex [split $driver_name /] 0]]
+    lassign [$driver_inst getLocation] driver_x driver_y
+    # greedy groups of sinks within 20 um of the group's first sink
+    set groups {}
+    foreach sink_name $sink_names {
+      set sink_inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $sink_name]]]]
+      lassign [$sink_inst getLocation] x y
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] gx gy names
+        if {abs($x - $gx) + abs($y - $gy) <= 20000} {
+          lset groups $i [list $gx $gy [concat $names [list $sink_name]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list $sink_name]]
+      }
+    }
+    foreach group $groups {
+      lassign $group gx gy names
+      # beside the driver, a fifth of the way towards the group
+      set x [expr {($driver_x + ($gx - $driver_x) / 5) / 1000.0}]
+      set y [expr {($driver_y + ($gy - $driver_y) / 5) / 1000.0}]
+      set name eco_clkbuf_$clock_buffers
+      insert_buffer -buffer_cell $eco_clock_buffer -load_pins [get_pins $names] -location [list $x $y] \
+        -buffer_name $name -net_name eco_clknet_$clock_buffers
+      # insert_buffer appends a number to the names it is given
+      set new_net [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $names 0]]]]]
+      $new_net setSigType CLOCK
+      set new_inst [[$new_net getFirstOutput] getInst]
+      puts "eco: [$new_inst getName] ([[$new_inst getMaster] getName]) at $x $y drives [join $names {, }]"
+      incr clock_buffers
+    }
+  }
+  puts "eco: $clock_buffers clock buffers for [llength $late_pins] late port registers"
+} else {
+  # Repair: slew and capacitance first, then setup and hold at every corner,
+  # without removing buffers or swapping pins, which would rewire nets in
+  # place. New nets have no parasitics until they are routed, so the
+  # margins here are small and stated in ps.
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_pin_swap
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal -skip_pin_swap
+}
 
 # Only new and resized cells move in legalisation: the rest are locked
 # around it and placed again afterwards.
@@ -176,6 +297,7 @@ check_antennas
 write_checkpoint $stage
 
 # timing on the extracted wires of the patched block
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$stage/$design.spef
@@ -191,3 +313,12 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set mean [register_mean_arrival $register_pins]
+foreach pin $late_pins {
+  puts [format "eco: %s now %+.1f ps from the mean" [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - $mean}]]
+}
+set worst 0.0
+foreach pin $port_pins {
+  set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] - $mean))}]
+}
+puts [format "eco: register clock mean %.1f ps, port registers within %.1f ps of it" $mean $worst]

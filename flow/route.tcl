@@ -18,6 +18,7 @@ set_false_path -setup -from [get_ports scan_en]
 # Timing on the extracted wires. The kit's extraction rules have a single
 # corner, so both corners read the same file.
 write_checkpoint route
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route/$design.spef

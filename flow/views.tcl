@@ -36,6 +36,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   # Parasitics. The kit's extraction rules have a single corner, so the
   # three files hold the same extraction.
   read_libraries SS
+  set_cut_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   foreach corner {SS TT FF} {
