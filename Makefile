@@ -9,7 +9,7 @@ PYTHON ?= python3
 export LANES DESIGN_JSON BUILD TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan place cts groute route clock eco swap finish check-floorplan image clean-flow FORCE
+.PHONY: all synth floorplan scan place cts groute route eco swap trim finish check-floorplan image clean-flow FORCE
 
 all: place
 
@@ -111,20 +111,14 @@ $(BUILD)/route/vit.odb: $(BUILD)/route/inputs.sha
 
 route: $(BUILD)/route/vit.odb
 
-# ECO with buffers on the routed block, in two stages on eight threads,
-# each with an incremental route of the nets it touched: 'clock' gives the
-# late port registers' clock branches buffers of their own (from the swap
-# stage's block), and 'eco' repairs slew, setup and hold on the clock
-# stage's extracted wires. Either can start from another stage's block
-# (CLOCK_FROM, ECO_FROM).
-CLOCK_FROM ?= swap
-ECO_FROM ?= clock
-export CLOCK_FROM ECO_FROM
-clock_inputs := flow/config.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/$(CLOCK_FROM)/vit.odb
+# ECO with buffers on the swap stage's block, on eight threads: the late
+# port registers' clock branches get buffers of their own, then slew, setup
+# and hold are repaired, and the nets it touched are routed again (ECO_MODE
+# clock, repair or both; ECO_FROM another stage's block).
+ECO_FROM ?= swap
+ECO_MODE ?= both
+export ECO_FROM ECO_MODE
 eco_inputs := flow/config.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/$(ECO_FROM)/vit.odb
-
-$(BUILD)/clock/inputs.sha: $(clock_inputs) FORCE
-	$(record_inputs)
 
 $(BUILD)/eco/inputs.sha: $(eco_inputs) FORCE
 	$(record_inputs)
@@ -132,25 +126,16 @@ $(BUILD)/eco/inputs.sha: $(eco_inputs) FORCE
 # A try whose router stops with DRT-1231 (a pin without access point) gives
 # its pins to the next try, which removes their nets' wires as well; three
 # tries at most. The log is complete only once the session has ended.
-define eco_tries
+$(BUILD)/eco/vit.odb: $(BUILD)/eco/inputs.sha
 	@rm -f $(@D)/access_pins.txt
 	@for try in 1 2 3; do \
-	  if ECO_STAGE=$(1) ECO_MODE=$(2) ECO_FROM=$(3) $(call run_openroad,eco,8); then exit 0; fi; \
+	  if ECO_STAGE=eco $(call run_openroad,eco,8); then exit 0; fi; \
 	  cp $(@D)/eco.log $(@D)/eco_try$$try.log; \
 	  pins=$$(sed -n 's/.*DRT-1231\][^/]* \([^ ]*\/[^ ]*\) .*/\1/p' $(@D)/eco.log); \
-	  if [ -z "$$pins" ]; then echo "$(1): try $$try failed without DRT-1231"; exit 1; fi; \
-	  echo "$(1): try $$try stopped with DRT-1231 at $$pins"; \
+	  if [ -z "$$pins" ]; then echo "eco: try $$try failed without DRT-1231"; exit 1; fi; \
+	  echo "eco: try $$try stopped with DRT-1231 at $$pins"; \
 	  echo "$$pins" >>$(@D)/access_pins.txt; \
 	done; exit 1
-endef
-
-$(BUILD)/clock/vit.odb: $(BUILD)/clock/inputs.sha
-	$(call eco_tries,clock,clock,$(CLOCK_FROM))
-
-$(BUILD)/eco/vit.odb: $(BUILD)/eco/inputs.sha
-	$(call eco_tries,eco,repair,$(ECO_FROM))
-
-clock: $(BUILD)/clock/vit.odb
 
 eco: $(BUILD)/eco/vit.odb
 
@@ -165,6 +150,18 @@ $(BUILD)/swap/vit.odb: $(BUILD)/swap/inputs.sha
 	$(call run_openroad,swap)
 
 swap: $(BUILD)/swap/vit.odb
+
+# Vt swaps again on the ECO's block (the same script, from the ECO's block
+# and its extracted wires), for what its incremental route left
+trim_inputs := flow/config.tcl flow/swap.tcl constraints/func.sdc $(BUILD)/eco/vit.odb
+
+$(BUILD)/trim/inputs.sha: $(trim_inputs) FORCE
+	$(record_inputs)
+
+$(BUILD)/trim/vit.odb: $(BUILD)/trim/inputs.sha
+	SWAP_FROM=eco SWAP_STAGE=trim $(call run_openroad,swap)
+
+trim: $(BUILD)/trim/vit.odb
 
 # fill, final database, GDS and hand-off views. Finish takes the block of the
 # Vt-swap ECO, which needs no reroute (run route-5); FINISH_FROM=eco takes the

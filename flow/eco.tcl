@@ -1,17 +1,22 @@
-# ECO on the routed block, in one of two modes (ECO_MODE):
+# ECO on the routed block (ECO_MODE):
 # - clock: port registers whose clock arrives over 30 ps after the
 #   registers' mean get a buffer that drives their clock branch alone, on the
 #   stage of their clock path with the longest wire;
-# - repair (the default): timing and electrical repair.
-# Either way, an incremental route of the nets that changed follows, and the
-# patched block is extracted. The repair starts from the clock ECO's block,
-# since the rerouted clock nets bring arrivals of their own.
+# - repair: timing and electrical repair;
+# - both (the default): the clock ECO, then the repair.
+# An incremental route of the nets that changed follows, and the patched
+# block is extracted. The router's incremental run passes over every worker
+# in its first passes, like a full route (run route-9: 36 minutes for the
+# first pass on eight threads, with four nets changed), so both edits share
+# one route. The repair then times the clock ECO's new nets without wires,
+# which puts the moved branches early by their new wire's delay: setup into
+# them and hold from them are repaired against the earlier edge.
 source flow/config.tcl
 set from $::env(ECO_FROM)
 set stage $::env(ECO_STAGE)
-set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "repair"}]
-if {$mode ni {clock repair}} {
-  error "ECO_MODE must be clock or repair, not $mode"
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "both"}]
+if {$mode ni {clock repair both}} {
+  error "ECO_MODE must be clock, repair or both, not $mode"
 }
 read_db $build/$from/$design.odb
 # All three corners: the scan paths' hold checks at SS and TT are not
@@ -74,12 +79,13 @@ set file [open $build/$from/drc.rpt]
 set route_violations [regexp -all {violation type} [read $file]]
 close $file
 puts "eco: $route_violations routing violations in $from"
-if {$mode eq "clock"} {
-  set violations [expr {[llength $late_pins] > 0 || $route_violations > 0}]
-} else {
-  set violations [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
-    || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0
-    || $route_violations > 0}]
+set violations [expr {$route_violations > 0}]
+if {$mode in {clock both} && [llength $late_pins] > 0} {
+  set violations 1
+}
+if {$mode in {repair both} && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
+    || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0)} {
+  set violations 1
 }
 if {!$violations} {
   puts "eco: no violation, the block passes through"
@@ -116,7 +122,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-if {$mode eq "clock"} {
+if {$mode in {clock both}} {
   # Each late port register's clock path is walked from the register up to
   # the root. On the stage whose wire delay (the sink pin's arrival less its
   # driver's) is longest, where the sink is a clock buffer or gate on a net
@@ -197,7 +203,15 @@ if {$mode eq "clock"} {
     }
   }
   puts "eco: $clock_buffers clock buffers for [llength $late_pins] late port registers"
-} else {
+  # the port budgets from the moved mean
+  read_sdc constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  puts "eco: after the clock buffers, new nets without wires"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+if {$mode in {repair both}} {
   # Repair: slew and capacitance first, then setup and hold at every corner,
   # without removing buffers or swapping pins, which would rewire nets in
   # place. New nets have no parasitics until they are routed, so the

@@ -1,8 +1,12 @@
 # ECO by threshold-voltage swaps on the routed block. A cell of another Vt
 # flavour has the same footprint and pins in this library, so the wires stay
 # as routed and the extracted parasitics remain valid.
+# The stage works on the detailed route's block, or with SWAP_FROM and
+# SWAP_STAGE set, on another routed stage's block (the ECO's, as trim).
 source flow/config.tcl
-read_db $build/route/$design.odb
+set from [expr {[info exists ::env(SWAP_FROM)] ? $::env(SWAP_FROM) : "route"}]
+set stage [expr {[info exists ::env(SWAP_STAGE)] ? $::env(SWAP_STAGE) : "swap"}]
+read_db $build/$from/$design.odb
 read_corner_libraries {SS TT FF}
 prepare_design
 set ::clock_tree_built 1
@@ -12,7 +16,7 @@ set_false_path -setup -from [get_ports scan_en]
 # One read for each corner. Read once for all three, the stage's own hold
 # on run route-5's block was -4.0 ps where sign-off read -2.3 ps at FF.
 foreach corner {SS TT FF} {
-  read_spef -corner $corner $build/route/$design.spef
+  read_spef -corner $corner $build/$from/$design.spef
 }
 # The port budgets count from the registers' mean clock arrival, which the
 # SDC takes when it is read: read again on the extracted wires. Read before
@@ -87,8 +91,8 @@ for {set round 0} {$round < 50 && [sta::worst_slack -max] < $setup_floor} {incr 
 }
 
 # Slew: the driver of each pin over its limit goes to SLVT.
-report_check_types -max_slew -violators > $build/swap/slew.rpt
-set file [open $build/swap/slew.rpt]
+report_check_types -max_slew -violators > $build/$stage/slew.rpt
+set file [open $build/$stage/slew.rpt]
 set slew_report [read $file]
 close $file
 set slew_swaps 0
@@ -333,9 +337,9 @@ puts [format "swap: %d clock cells for port skew, %d for hold, %d undone, regist
   $clock_swaps $hold_leaves $clock_undone [mean_arrival $register_pins]]
 
 puts "swap: $setup_swaps setup, $slew_swaps slew and $hold_swaps hold swaps"
-write_checkpoint swap
-file copy -force $build/route/drc.rpt $build/swap/drc.rpt
-file copy -force $build/route/$design.spef $build/swap/$design.spef
+write_checkpoint $stage
+file copy -force $build/$from/drc.rpt $build/$stage/drc.rpt
+file copy -force $build/$from/$design.spef $build/$stage/$design.spef
 
 puts "swap: after"
 report_tns
