@@ -122,6 +122,11 @@ puts "swap: $slew_swaps slew drivers to SLVT, [sta::max_slew_violation_count] sl
 # route-7, u_param_cache.u_reader.count[0] brought to +37.3 ps at SS stood at
 # +51.1 ps at FF in sign-off, so the stage aims at 30 ps rather than 40.
 set port_aim 30.0
+# On route-8's block, the shader-read address registers had the six lowest
+# levels of their clock path in SLVT and stood 57 ps late; their path from
+# the root has eleven levels, the reader's count registers' twelve (four of
+# them delay buffers).
+set port_clock_levels 12
 proc clock_path_insts {pin} {
   set insts {}
   while {1} {
@@ -136,26 +141,27 @@ proc clock_path_insts {pin} {
   return $insts
 }
 
-# swaps on one register's clock path, undone where the slacks suffer
+# Swaps on one register's clock path, from the leaf up, one cell at a time:
+# a swap that worsens the worst setup slack (below the floor) or the worst
+# hold slack (below zero) is undone, and the next level is tried. Returns the
+# swaps kept, or minus those undone when none was kept.
 proc clock_swaps {pin flavour levels done} {
-  set setup_before [expr {min([sta::worst_slack -max], $::setup_floor)}]
-  set hold_before [expr {min([sta::worst_slack -min], 0.0)}]
-  set swapped {}
+  set kept 0
+  set undone 0
   foreach inst [lrange [clock_path_insts $pin] 0 [expr {$levels - 1}]] {
     if {[eval $done]} break
+    set setup_before [expr {min([sta::worst_slack -max], $::setup_floor)}]
+    set hold_before [expr {min([sta::worst_slack -min], 0.0)}]
     set master [get_property $inst ref_name]
-    if {[swap $inst $flavour]} {
-      lappend swapped [list $inst $master]
-    }
-  }
-  if {[sta::worst_slack -max] < $setup_before || [sta::worst_slack -min] < $hold_before} {
-    foreach entry $swapped {
-      lassign $entry inst master
+    if {![swap $inst $flavour]} continue
+    if {[sta::worst_slack -max] < $setup_before || [sta::worst_slack -min] < $hold_before} {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      incr undone
+    } else {
+      incr kept
     }
-    return -[llength $swapped]
   }
-  return [llength $swapped]
+  return [expr {$kept > 0 ? $kept : -$undone}]
 }
 
 set register_pins [all_registers -edge_triggered -clock_pins]
@@ -297,7 +303,7 @@ foreach pin $port_pins {
   set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
   if {abs($offset) <= $port_aim} continue
   set flavour [expr {$offset > 0 ? "SL" : "R"}]
-  set count [clock_swaps $pin $flavour 6 {expr {abs([get_property $pin arrival_max_rise] - $::mean) <= $::port_aim}}]
+  set count [clock_swaps $pin $flavour $port_clock_levels {expr {abs([get_property $pin arrival_max_rise] - $::mean) <= $::port_aim}}]
   puts [format "swap: %s at %+.1f ps, %d clock cells to %s, now %+.1f ps" [get_full_name $pin] $offset \
     $count $flavour [expr {[get_property $pin arrival_max_rise] - $mean}]]
   if {$count > 0} {incr clock_swaps $count} else {incr clock_undone [expr {-$count}]}
