@@ -145,17 +145,22 @@ proc clock_path_insts {pin} {
 # a swap that worsens the worst setup slack (below the floor) or the worst
 # hold slack (below zero) is undone, and the next level is tried. Returns the
 # swaps kept, or minus those undone when none was kept.
+# A cell once undone is not tried again for the next register, which
+# shares its path (the shader-read address registers: 42 on one branch).
+set clock_undone_cells [dict create]
 proc clock_swaps {pin flavour levels done} {
   set kept 0
   set undone 0
   foreach inst [lrange [clock_path_insts $pin] 0 [expr {$levels - 1}]] {
     if {[eval $done]} break
+    if {[dict exists $::clock_undone_cells "[get_full_name $inst] $flavour"]} continue
     set setup_before [expr {min([sta::worst_slack -max], $::setup_floor)}]
     set hold_before [expr {min([sta::worst_slack -min], 0.0)}]
     set master [get_property $inst ref_name]
     if {![swap $inst $flavour]} continue
     if {[sta::worst_slack -max] < $setup_before || [sta::worst_slack -min] < $hold_before} {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      dict set ::clock_undone_cells "[get_full_name $inst] $flavour" 1
       incr undone
     } else {
       incr kept
@@ -272,12 +277,18 @@ puts [format "swap: %d setup endpoints, %d capture clock cells to RVT, %d launch
 # Hold: cells on a failing path go to RVT, the slowest flavour. A swap that
 # makes the worst setup slack worse, or negative, is undone.
 set hold_swaps 0
-for {set round 0} {$round < 10 && [sta::worst_slack -min] < 0} {incr round} {
+# The stage times SS, TT and FF in one session, and sign-off each corner in
+# a session of its own, whose port budgets take that corner's mean clock
+# arrival: on route-8's block a scan input's hold path read +0.02 ps here
+# and -0.725 ps at FF in sign-off. Hold paths under 1 ps are therefore
+# swapped too.
+set hold_floor 1.0
+for {set round 0} {$round < 10 && [sta::worst_slack -min] < $hold_floor} {incr round} {
   set count 0
   # Path objects go stale at the first timing update, so their cells are
   # collected before any swap.
   set hold_insts [dict create]
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_floor] {
     foreach inst [path_insts $path] {
       dict set hold_insts [get_full_name $inst] $inst
     }
