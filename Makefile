@@ -151,15 +151,18 @@ $(BUILD)/swap/vit.odb: $(BUILD)/swap/inputs.sha
 
 swap: $(BUILD)/swap/vit.odb
 
-# Vt swaps again on the ECO's block (the same script, from the ECO's block
-# and its extracted wires), for what its incremental route left
-trim_inputs := flow/config.tcl flow/swap.tcl constraints/func.sdc $(BUILD)/eco/vit.odb
+# Vt swaps again (the same script) on the ECO's block and its extracted
+# wires, for what its incremental route left, or on another routed stage's
+# block (TRIM_FROM; run route-9 took the swap stage's block of run route-8,
+# extracted again with the cut layers' resistance)
+TRIM_FROM ?= eco
+trim_inputs := flow/config.tcl flow/swap.tcl constraints/func.sdc $(BUILD)/$(TRIM_FROM)/vit.odb
 
 $(BUILD)/trim/inputs.sha: $(trim_inputs) FORCE
 	$(record_inputs)
 
 $(BUILD)/trim/vit.odb: $(BUILD)/trim/inputs.sha
-	SWAP_FROM=eco SWAP_STAGE=trim $(call run_openroad,swap)
+	SWAP_FROM=$(TRIM_FROM) SWAP_STAGE=trim $(call run_openroad,swap)
 
 trim: $(BUILD)/trim/vit.odb
 

@@ -280,9 +280,10 @@ set hold_swaps 0
 # The stage times SS, TT and FF in one session, and sign-off each corner in
 # a session of its own, whose port budgets take that corner's mean clock
 # arrival: on route-8's block a scan input's hold path read +0.02 ps here
-# and -0.725 ps at FF in sign-off. Hold paths under 1 ps are therefore
-# swapped too.
-set hold_floor 1.0
+# and -0.725 ps at FF in sign-off; with paths under 1 ps swapped as well,
+# +0.23 ps here and -0.555 ps in sign-off (run route-9). Hold paths under
+# 3 ps are therefore swapped too.
+set hold_floor 3.0
 for {set round 0} {$round < 10 && [sta::worst_slack -min] < $hold_floor} {incr round} {
   set count 0
   # Path objects go stale at the first timing update, so their cells are

@@ -118,5 +118,9 @@ Records: ``place-1.rst``, ``lane-count.rst`` (place-2 and its two-lane twin), ``
 ``route-4.rst`` (the closing run of the flow of ``9781885``), ``route-5.rst`` (the closing run of
 the present flow, whose sign-off figures ``signoff.csv`` holds, written by ``signoff run --record``). place-5 is the parameter cache change that the cache's commit message describes
 (registered C2 miss and entered-slot mask).
+Later records: ``route-6.rst``, ``route-7.rst`` (the block with the swap stage of ``f9995a7``
+that missed only the VSS drop), ``route-8.rst`` (the macro grid without halo) and ``route-9.rst``
+(route-8's routed block with the flow's extraction matched to sign-off's, the ECO with buffers
+that did not finish its route, and the Vt swaps again); their figures are in those records.
 ``bench-3.rst`` records a testbench run (mutant survivors, reset tests and the strips goal), which
 builds no layout and so has no row here.

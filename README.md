@@ -8,32 +8,30 @@ as FP16 or FP32 into double-buffered shader input buffers that a shader core rea
 valid/ready. It is one flat block on ASAP7 at 1.0 GHz with eight SRAM macros, full scan and three
 levels of clock gating.
 
-![routed block](runs/route-7.png)
+![routed block](runs/route-9.png)
 
-The block is **not signed off**: one check, the static IR drop on VSS, still fails. The best
-block is that of run route-7 (`runs/route-7.rst`): the frozen RTL (commit dfc4f0a) laid out by
-`make signoff` from a clean checkout (flow of commit c31f105 up to the detailed route), whose
-routed block was then taken through the swap stage of commit f9995a7, finished, given its views
-and signed off (signoff 1.6d). That run passes 25 checks, among them routing, DRC, LVS, gatesim,
-equiv, rtl, power, macros, mutants and record, with setup +4.84 ps at SS, hold +0.006 ps at FF,
-port skew 49.8 ps and clock slew 47.2 ps. The VSS drop is 3.65% against 3%, in the first row above
-the central banks, whose rail lost its vias at the edge of the macro grid's halo. The flow has
-since built the macro grid without a halo (commit 7bdba87). Run route-8, a `make signoff` from a
-clean checkout with that grid (`runs/route-8.rst`), reads the VSS drop at 2.79% and passes drc and
-setup (+3.65 ps), but its port registers stand up to 64.7 ps from the mean at FF (33 to 36 of 696
-over 50 ps), one scan link misses hold by 0.7 ps at FF and 14 pins are up to 6.7 ps over the slew
-limit, which route-7's block met after the same swap stage; these stand in `signoff/pending`. The other failures of that run were pending rows that no longer matched a miss, which are
-removed. The macros have a typical Liberty view only, so every timing and power figure that
-includes them is an estimate.
+The block is **not signed off**. Its best block is that of run route-9 (`runs/route-9.rst`): the
+routed block of run route-8 (`make signoff` from a clean checkout of f44084e, macro grid without
+halo), taken with the flow of this commit through the Vt swaps again (`make trim TRIM_FROM=swap`)
+on wires extracted as sign-off extracts them, finished, given its views and signed off (signoff
+1.6d). It passes 26 checks, among them routing, drc, lvs, ir (VSS 2.79%), gatesim, equiv, rtl,
+power, macros and mutants, with setup +4.15 ps at SS, no slew pin and the port registers within
+50 ps at SS. Two misses stand in `signoff/pending`: hold at FF on one scan input link (-0.897 ps),
+and the port registers at TT (55.9 ps) and FF (64.5 ps), where the parameter cache reader's long
+clock wires weigh more. The ECO with buffers that addresses both (`make eco`) was written and its
+edits measured, but its incremental route stopped with DRT-1231 after 100 minutes and was not
+repeated in the session. Route-7's block met every timing check but missed the VSS drop (3.65%)
+on the old macro grid. The macros have a typical Liberty view only, so every timing and power
+figure that includes them is an estimate.
 
 ## Targets and results
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack at least 0 | +4.84 ps (-76.2 ps on the extracted wires before the swap stage) | full `signoff`, run route-7 with the swap stage of f9995a7 |
-| hold at SS, TT, FF | slack at least 0 | +0.22, +2.53, +0.006 ps | full `signoff`, run route-7 with the swap stage of f9995a7 |
-| slew | 320 ps (Liberty) | no pin over | full `signoff`, run route-7 with the swap stage of f9995a7 |
-| routing, DRC, LVS | clean | 0 router violations, DRC deck and LVS pass | full `signoff`, run route-7 |
+| core clock, setup at SS | 1.0 GHz, slack at least 0 | +4.15 ps | full `signoff`, run route-9 |
+| hold at SS, TT, FF | slack at least 0 | +2.13, +5.19, -0.897 ps (missed at FF on one scan input link) | full `signoff`, run route-9 |
+| slew | 320 ps (Liberty) | no pin over (route-8 before the trim: 14 pins, 326.7 ps) | full `signoff`, run route-9 |
+| routing, DRC, LVS | clean | 0 router violations, DRC deck and LVS pass | full `signoff`, run route-9 |
 | die area, fixed at RTL freeze | 39,390 to 39,400 um2 | 39,397.6 um2 (249.858 x 157.68 um) | full `signoff`, run route-7 |
 | cycles per tile, four full tiles, eight FP32 varyings | at most 2,600 | 2,493.75 | bench `workload`, full `signoff`, run route-7 |
 | cycles per tile, eight vertical strips | at most 2,600 | 2,272.25 | bench `strips`, full `signoff`, run route-7 |
@@ -43,9 +41,9 @@ includes them is an estimate.
 | starting utilization | 56% | 56% at the floorplan, 62.57% routed | `make utilization`, run route-7 |
 | idle standard-cell power, at SS | at most 15% of full | 14.0% at SS (3.094 of 22.071 mW), 7.0% at TT | `make final-measure`, run route-7 (swap stage of a65e284, extracted wires) |
 | partial-load standard-cell power, at SS | at most 40% of full | 39.7% at SS (8.769 mW), 35.8% at TT | `make final-measure`, run route-7 (swap stage of a65e284, extracted wires) |
-| total power, workload | | 76.98 mW, 51.12 mW of it in the macros (estimate) | full `signoff`, run route-7 with the swap stage of f9995a7 |
-| static IR drop per rail | at most 3% | VSS 2.79% with the macro grid without halo (route-7, old grid: 3.65%, missed) | full `signoff`, run route-8 |
-| clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | 49.8 ps, 47.2 ps | full `signoff`, run route-7 with the swap stage of f9995a7 |
+| total power, workload | | 77.05 mW, 51.12 mW of it in the macros (estimate) | full `signoff`, run route-9 |
+| static IR drop per rail | at most 3% | VSS 2.79% (route-7, old grid: 3.65%, missed) | full `signoff`, run route-9 |
+| clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | SS met, TT 55.9 ps, FF 64.5 ps (missed; route-7: 49.8 ps); clock slew 59.1 ps | full `signoff`, run route-9 |
 | clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 447.6 ps, 118.5 ps (missed) | `make clock-tree`, run route-7 |
 | flat timing of the one level, every mode and corner | slack at least 0 | setup -6.3 ps at SS on 3 endpoints, hold -3.5 ps at FF on 20 (missed; block of the swap stage of a65e284, before its fixes) | `make flat-timing`, run route-7 |
 | hand-off views read back, port timing against flat | within 5 ps | SS 4.3, TT 4.9, FF 5.5 ps at l2_rready (missed at FF); pins, sides, layers and supplies as planned | `make views-check`, run route-7 (swap stage of a65e284) |
@@ -69,12 +67,13 @@ holds the placed block to the floorplan and scan targets, and runs `signoff --ea
 
 | command | what it does |
 |---|---|
-| `make synth`, `floorplan`, `scan`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `views` | flow stages, each restarting when the content of its inputs changes |
+| `make synth`, `floorplan`, `scan`, `place`, `cts`, `groute`, `route`, `swap`, `eco`, `trim`, `finish`, `views` | flow stages, each restarting when the content of its inputs changes |
 | `make signoff` | every result from the checkout: the flow to GDS, the hand-off views, the full `signoff` run and the project's own measurements on the final block |
 | `make final-measure` | the own measurements and the views' read-back on the final block, as `make signoff` runs them after the `signoff` run |
 | `make swap` | the ECO by Vt swaps alone on the routed block, which keeps its wires |
-| `make eco ECO_FROM=swap` | the ECO with buffers and an incremental route, from the swap stage's block instead of the detailed route's |
-| `FINISH_FROM=eco` or `route` | on `make finish` and what follows it: finish the block of the ECO with buffers, or the detailed route's, instead of the Vt-swap ECO's |
+| `make eco` | the ECO with buffers on the swap stage's block: a buffer of its own for the longest clock wire of each port register over 30 ps late (`ECO_MODE=clock`), slew, setup and hold repair (`repair`), or both (the default), then one incremental route and the extraction |
+| `make trim` | the Vt swaps again, on the ECO's block and its extracted wires, or another routed stage's (`TRIM_FROM`) |
+| `FINISH_FROM=trim`, `eco`, `swap` or `route` | on `make finish` and what follows it: which stage's block is finished |
 | `make bench` | the testbench's runs in Verilator, outside signoff |
 | `make model` | the Murphi models of the parameter cache (needs the `rumur` package) |
 | `make measure` | the project's own measurements: clock gating, Vt share, utilization, four-state reset, scan shift, power, clock tree, flat timing, hit latency |
