@@ -116,8 +116,9 @@ synthesis netlist and the lock beside the checkout:
                power 77.05 mW (51.12 mW macros, 1.17 mW leakage), register clock mean 439.5 ps at SS
 
 With the slew row removed from ``signoff/pending``, ``signoff run --only electrical,slack,clocks``
-on the same files is the check that the pending list now matches (``runs/route-9.rst`` is written
-before its result; see the closing lines).
+on the same files ended in SIGNOFF PARTIAL: electrical passed (13 of 13), slack and clocks open
+on the pending rows, so every failure of the full run is now either met or pending. The committed
+``flow/swap.tcl`` is trim-2's (hold floor 3 ps).
 
 The slew pins and the port skew at SS are met on this block, which route-8's was not. Hold at FF
 on the one scan input link is 0.34 ps worse than after trim-1 (-0.555 ps): sign-off times each
