@@ -111,25 +111,28 @@ $(BUILD)/route/vit.odb: $(BUILD)/route/inputs.sha
 
 route: $(BUILD)/route/vit.odb
 
-# ECO with buffers on the swap stage's block, on eight threads: the late
-# port registers' clock branches get buffers of their own, then slew, setup
-# and hold are repaired, and the nets it touched are routed again (ECO_MODE
-# clock, repair or both; ECO_FROM another stage's block).
+# ECO with buffers on the swap stage's block, on fourteen threads as the
+# detailed route (run route-10: 43 GB at the peak): the late port registers'
+# clock branches get buffers of their own, then slew, setup and hold are
+# repaired, and the nets it touched are routed again (ECO_MODE clock, repair
+# or both; ECO_FROM another stage's block; ECO_STAGE the folder it writes,
+# so that a second round keeps the first).
 ECO_FROM ?= swap
 ECO_MODE ?= both
-export ECO_FROM ECO_MODE
+ECO_STAGE ?= eco
+export ECO_FROM ECO_MODE ECO_STAGE
 eco_inputs := flow/config.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/$(ECO_FROM)/vit.odb
 
-$(BUILD)/eco/inputs.sha: $(eco_inputs) FORCE
+$(BUILD)/$(ECO_STAGE)/inputs.sha: $(eco_inputs) FORCE
 	$(record_inputs)
 
 # A try whose router stops with DRT-1231 (a pin without access point) gives
 # its pins to the next try, which removes their nets' wires as well; three
 # tries at most. The log is complete only once the session has ended.
-$(BUILD)/eco/vit.odb: $(BUILD)/eco/inputs.sha
+$(BUILD)/$(ECO_STAGE)/vit.odb: $(BUILD)/$(ECO_STAGE)/inputs.sha
 	@rm -f $(@D)/access_pins.txt
 	@for try in 1 2 3; do \
-	  if ECO_STAGE=eco $(call run_openroad,eco,8); then exit 0; fi; \
+	  if $(call run_openroad,eco,14); then exit 0; fi; \
 	  cp $(@D)/eco.log $(@D)/eco_try$$try.log; \
 	  pins=$$(sed -n 's/.*DRT-1231\][^/]* \([^ ]*\/[^ ]*\) .*/\1/p' $(@D)/eco.log); \
 	  if [ -z "$$pins" ]; then echo "eco: try $$try failed without DRT-1231"; exit 1; fi; \
@@ -137,7 +140,7 @@ $(BUILD)/eco/vit.odb: $(BUILD)/eco/inputs.sha
 	  echo "$$pins" >>$(@D)/access_pins.txt; \
 	done; exit 1
 
-eco: $(BUILD)/eco/vit.odb
+eco: $(BUILD)/$(ECO_STAGE)/vit.odb
 
 # ECO by Vt swaps alone, which leaves the routed wires as they are
 # (FINISH_FROM=swap)
@@ -156,15 +159,16 @@ swap: $(BUILD)/swap/vit.odb
 # block (TRIM_FROM; run route-9 took the swap stage's block of run route-8,
 # extracted again with the cut layers' resistance)
 TRIM_FROM ?= eco
+TRIM_STAGE ?= trim
 trim_inputs := flow/config.tcl flow/swap.tcl constraints/func.sdc $(BUILD)/$(TRIM_FROM)/vit.odb
 
-$(BUILD)/trim/inputs.sha: $(trim_inputs) FORCE
+$(BUILD)/$(TRIM_STAGE)/inputs.sha: $(trim_inputs) FORCE
 	$(record_inputs)
 
-$(BUILD)/trim/vit.odb: $(BUILD)/trim/inputs.sha
-	SWAP_FROM=$(TRIM_FROM) SWAP_STAGE=trim $(call run_openroad,swap)
+$(BUILD)/$(TRIM_STAGE)/vit.odb: $(BUILD)/$(TRIM_STAGE)/inputs.sha
+	SWAP_FROM=$(TRIM_FROM) SWAP_STAGE=$(TRIM_STAGE) $(call run_openroad,swap)
 
-trim: $(BUILD)/trim/vit.odb
+trim: $(BUILD)/$(TRIM_STAGE)/vit.odb
 
 # fill, final database, GDS and hand-off views. Finish takes the block of the
 # Vt-swap ECO, which needs no reroute (run route-5); FINISH_FROM=eco takes the

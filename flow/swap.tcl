@@ -115,12 +115,12 @@ puts "swap: $slew_swaps slew drivers to SLVT, [sta::max_slew_violation_count] sl
 # port path to 50 ps of the registers' mean arrival, and the routed clock
 # wires put a few beyond it (run route-5: 4 of 696, up to 64.2 ps at SS).
 # Buffers on such a register's clock path go to SLVT if it is late, or to
-# RVT if it is early, from the leaf up to six levels, until it lies within
-# 30 ps. A register's swaps are undone where they worsen the worst setup or
-# hold slack. The stage reads the slow corner's arrivals, and a register's
-# offset grows at the fast corner, where its wires weigh more: on run
-# route-7, u_param_cache.u_reader.count[0] brought to +37.3 ps at SS stood at
-# +51.1 ps at FF in sign-off, so the stage aims at 30 ps rather than 40.
+# RVT if it is early, from the leaf up, until it lies within 30 ps at every
+# corner. A register's swaps are undone where they worsen the worst setup or
+# hold slack. Sign-off allows 50 ps; the aim keeps 20 ps for the session's
+# differences from sign-off's (on run route-7, u_param_cache.u_reader.count[0]
+# brought to +37.3 ps at SS stood at +51.1 ps at FF in sign-off, when the
+# stage read the slow corner alone).
 set port_aim 30.0
 # On route-8's block, the shader-read address registers had the six lowest
 # levels of their clock path in SLVT and stood 57 ps late; their path from
@@ -204,6 +204,38 @@ foreach pin $register_pins {
 set mean [mean_arrival $register_pins]
 puts [format "swap: %d port registers, register clock mean %.1f ps" [llength $port_pins] $mean]
 
+# Sign-off holds the port registers to the mean at every corner, each timed
+# in a session of its own, and takes a register's latency midway between its
+# early and late arrival. The offsets grow at FF, where wires weigh more
+# (route-9: port registers met at SS, 55.9 ps at TT and 64.5 ps at FF, read
+# by sign-off), so the port aim below is held at each corner. The latencies
+# come from the procedures that the constraints' port budgets use
+# (::clock_arrival, sourced with the SDC), which read every corner of the
+# session; the means are taken once, before the swaps.
+lassign [::clock_arrival::measure clk] measured_clock corner_pins corner_means
+proc corner_offsets {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set offsets {}
+  dict for {corner time} [dict get $found clk] {
+    dict set offsets $corner [expr {($time - [dict get $::corner_means $corner]) * 1e12}]
+  }
+  return $offsets
+}
+# the offset furthest from the mean over the corners, with its corner
+proc worst_offset {pin} {
+  set worst 0.0
+  set worst_corner ""
+  dict for {corner offset} [corner_offsets $pin] {
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_corner $corner
+    }
+  }
+  return [list $worst $worst_corner]
+}
+puts [format "swap: register clock mean by corner %s ps" \
+  [join [lmap {corner time} $corner_means {format "%s %.1f" $corner [expr {$time * 1e12}]}] ", "]]
+
 # Setup misses left once the data paths are SLVT: the capturing register's
 # clock leaf goes to RVT, which moves its edge later, or else the launching
 # register's leaf to SLVT, which moves its edge earlier, one level at a time
@@ -225,7 +257,7 @@ proc port_offset_ok {pin} {
   if {![dict exists $::port_cells [get_full_name [get_cells -of_objects $pin]]]} {
     return 1
   }
-  return [expr {abs([get_property $pin arrival_max_rise] - $::mean) <= $::port_aim}]
+  return [expr {abs([lindex [worst_offset $pin] 0]) <= $::port_aim}]
 }
 proc skew_swaps {clock_name endpoint_name flavour} {
   set clock_pin [get_pins $clock_name]
@@ -312,24 +344,27 @@ for {set round 0} {$round < 10 && [sta::worst_slack -min] < $hold_floor} {incr r
 set clock_swaps 0
 set clock_undone 0
 foreach pin $port_pins {
-  set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+  lassign [worst_offset $pin] offset corner
   if {abs($offset) <= $port_aim} continue
   set flavour [expr {$offset > 0 ? "SL" : "R"}]
-  set count [clock_swaps $pin $flavour $port_clock_levels {expr {abs([get_property $pin arrival_max_rise] - $::mean) <= $::port_aim}}]
-  puts [format "swap: %s at %+.1f ps, %d clock cells to %s, now %+.1f ps" [get_full_name $pin] $offset \
-    $count $flavour [expr {[get_property $pin arrival_max_rise] - $mean}]]
+  set count [clock_swaps $pin $flavour $port_clock_levels {expr {abs([lindex [worst_offset $pin] 0]) <= $::port_aim}}]
+  puts [format "swap: %s at %+.1f ps at %s, %d clock cells to %s, now %s" [get_full_name $pin] $offset $corner \
+    $count $flavour [join [lmap {c o} [corner_offsets $pin] {format "%s %+.1f" $c $o}] ", "]]
   if {$count > 0} {incr clock_swaps $count} else {incr clock_undone [expr {-$count}]}
 }
 
-# Hold misses left after the data-path swaps: the capturing register's clock
-# leaf goes to SLVT, which moves its edge earlier.
+# Hold paths left under the floor after the data-path swaps: the capturing
+# register's clock leaf goes to SLVT, which moves its edge earlier, one level
+# at a time up to two. The floor is the data-path swaps' one, since sign-off
+# reads a scan input's hold below this session (run route-9: +0.17 ps here,
+# -0.897 ps at FF in sign-off, on a link whose two cells were RVT already).
 proc hold_met {name} {
   set ends [find_timing_paths -to [get_pins $name] -path_delay min]
-  return [expr {![llength $ends] || [[lindex $ends 0] slack] >= 0.0}]
+  return [expr {![llength $ends] || [[lindex $ends 0] slack] >= $::hold_floor}]
 }
 
 set hold_clock_pins [dict create]
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_floor] {
   set endpoint [get_property $path endpoint]
   set cell [get_cells -quiet -of_objects $endpoint]
   if {$cell eq ""} continue
