@@ -87,8 +87,9 @@ $(BUILD)/cts/vit.odb: $(BUILD)/cts/inputs.sha
 
 cts: $(BUILD)/cts/vit.odb
 
-# global route, with repair on its parasitics
-groute_inputs := flow/config.tcl flow/groute.tcl constraints/func.sdc $(BUILD)/cts/vit.odb
+# global route, with the late port registers' clock branches buffered and
+# repair on its parasitics
+groute_inputs := flow/config.tcl flow/groute.tcl flow/clock_branches.tcl constraints/func.sdc $(BUILD)/cts/vit.odb
 
 $(BUILD)/groute/inputs.sha: $(groute_inputs) FORCE
 	$(record_inputs)
@@ -121,7 +122,7 @@ ECO_FROM ?= swap
 ECO_MODE ?= both
 ECO_STAGE ?= eco
 export ECO_FROM ECO_MODE ECO_STAGE
-eco_inputs := flow/config.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/$(ECO_FROM)/vit.odb
+eco_inputs := flow/config.tcl flow/eco.tcl flow/clock_branches.tcl constraints/func.sdc $(BUILD)/$(ECO_FROM)/vit.odb
 
 $(BUILD)/$(ECO_STAGE)/inputs.sha: $(eco_inputs) FORCE
 	$(record_inputs)

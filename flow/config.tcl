@@ -150,6 +150,13 @@ set hold_margin 0.015
 set setup_margin 0.010
 set cts_setup_margin 0.030
 set groute_setup_margin 0.040
+# Hold at global route is repaired with 3 ps of margin, in ps: sign-off times
+# each corner in a session of its own, with the port budgets taken from that
+# corner's mean clock arrival, and read a scan input's hold link 1.3 ps below
+# the flow's three-corner session (run route-9: +0.43 ps in the swap stage,
+# -0.897 ps at FF in sign-off, on a link whose cells were RVT already, which
+# no Vt swap after routing can slow). The swap stage's hold floor is the same.
+set groute_hold_margin 3.0
 # Electrical repair keeps 10% below the Liberty slew and capacitance limits
 # from placement on: run route-2 ended with 39 pins over 320 ps at SS after
 # repair on global-route parasitics without margin.
@@ -160,6 +167,13 @@ set cap_margin 10
 # on the extracted wires, up to 344.5 ps after the Vt-swap ECO, so the
 # router's detours add about a fifth to an edge.
 set groute_slew_margin 20
+
+# Port registers are aimed at 30 ps of the registers' mean clock arrival at
+# every corner, where sign-off allows 50 ps; the aim keeps 20 ps for the
+# session's differences from sign-off's (on run route-7,
+# u_param_cache.u_reader.count[0] brought to +37.3 ps at SS stood at
+# +51.1 ps at FF in sign-off, when the swap stage read the slow corner alone).
+set port_aim 30.0
 
 # scan
 set scan_chains 8

@@ -55,24 +55,13 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Port registers and their clock offsets from the registers' mean arrival
-# at SS, which sign-off holds to 50 ps at every corner. The offsets grow at
-# FF, where the wires weigh more (run route-8: 57.6 ps at SS, 64.7 at FF),
-# so the clock ECO aims at 30 ps, as the swap stage does.
-set port_aim 30.0
+# at each corner, which sign-off holds to 50 ps. The offsets grow at FF,
+# where the wires weigh more (run route-8: 57.6 ps at SS, 64.7 at FF), so
+# the clock ECO aims at port_aim (30 ps), as the swap stage does.
+source flow/clock_branches.tcl
 set register_pins [all_registers -edge_triggered -clock_pins]
 set port_pins [port_register_clock_pins $register_pins]
-set mean [register_mean_arrival $register_pins]
-set late_pins {}
-foreach pin $port_pins {
-  set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
-  if {$offset > $port_aim} {
-    lappend late_pins $pin
-  } elseif {$offset < -$port_aim} {
-    puts [format "eco: %s at %+.1f ps, early, which this stage does not move" [get_full_name $pin] $offset]
-  }
-}
-puts [format "eco: %d port registers, register clock mean %.1f ps, %d over %.0f ps late" \
-  [llength $port_pins] $mean [llength $late_pins] $port_aim]
+set late_pins [late_port_registers $port_pins $port_aim eco]
 
 # A block without violations passes through unchanged.
 set file [open $build/$from/drc.rpt]
@@ -123,86 +112,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {$mode in {clock both}} {
-  # Each late port register's clock path is walked from the register up to
-  # the root. On the stage whose wire delay (the sink pin's arrival less its
-  # driver's) is longest, where the sink is a clock buffer or gate on a net
-  # with other sinks, a buffer beside the driver takes that sink, so that
-  # the branch no longer waits on the rest of the net's wire. On run
-  # route-8's block, the shader-read address registers' path lost 72 ps on
-  # one net of a delay buffer with four sinks spread over 130 um (slews of
-  # 220 to 240 ps at its sinks), and the reader's count registers 89 ps on a
-  # leaf net of eleven sinks. Sinks of one driver within 20 um of each other
-  # share a buffer.
-  set chosen [dict create]
-  foreach pin $late_pins {
-    set best_delay $eco_clock_wire_min
-    set best ""
-    set sink $pin
-    while {1} {
-      set net [get_nets -of_objects $sink]
-      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-      if {$driver eq ""} break
-      set driver_cell [get_cells -of_objects $driver]
-      set sink_cell [get_cells -of_objects $sink]
-      set wire [expr {[get_property $sink arrival_max_rise] - [get_property $driver arrival_max_rise]}]
-      set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
-      if {$sink ne $pin && $fanout > 1 && $wire > $best_delay} {
-        set best_delay $wire
-        set best [list [get_full_name $driver] [get_full_name $sink]]
-      }
-      set input [expr {[string match ICG* [get_property $driver_cell ref_name]] ? "CLK" : "A"}]
-      set sink [get_pins -quiet [get_full_name $driver_cell]/$input]
-      if {$sink eq ""} break
-    }
-    if {$best eq ""} {
-      puts [format "eco: %s: no stage with over %.0f ps of wire" [get_full_name $pin] $eco_clock_wire_min]
-      continue
-    }
-    lassign $best driver_name sink_name
-    if {![dict exists $chosen $driver_name] || $sink_name ni [dict get $chosen $driver_name]} {
-      dict lappend chosen $driver_name $sink_name
-      puts [format "eco: %s: %.1f ps of wire from %s to %s" [get_full_name $pin] $best_delay $driver_name $sink_name]
-    }
-  }
-  set clock_buffers 0
-  dict for {driver_name sink_names} $chosen {
-    set driver_inst [$block findInst [lindex [split $driver_name /] 0]]
-    lassign [$driver_inst getLocation] driver_x driver_y
-    # greedy groups of sinks within 20 um of the group's first sink
-    set groups {}
-    foreach sink_name $sink_names {
-      set sink_inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $sink_name]]]]
-      lassign [$sink_inst getLocation] x y
-      set placed 0
-      for {set i 0} {$i < [llength $groups]} {incr i} {
-        lassign [lindex $groups $i] gx gy names
-        if {abs($x - $gx) + abs($y - $gy) <= 20000} {
-          lset groups $i [list $gx $gy [concat $names [list $sink_name]]]
-          set placed 1
-          break
-        }
-      }
-      if {!$placed} {
-        lappend groups [list $x $y [list $sink_name]]
-      }
-    }
-    foreach group $groups {
-      lassign $group gx gy names
-      # beside the driver, a fifth of the way towards the group
-      set x [expr {($driver_x + ($gx - $driver_x) / 5) / 1000.0}]
-      set y [expr {($driver_y + ($gy - $driver_y) / 5) / 1000.0}]
-      set name eco_clkbuf_$clock_buffers
-      insert_buffer -buffer_cell $eco_clock_buffer -load_pins [get_pins $names] -location [list $x $y] \
-        -buffer_name $name -net_name eco_clknet_$clock_buffers
-      # insert_buffer appends a number to the names it is given
-      set new_net [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $names 0]]]]]
-      $new_net setSigType CLOCK
-      set new_inst [[$new_net getFirstOutput] getInst]
-      puts "eco: [$new_inst getName] ([[$new_inst getMaster] getName]) at $x $y drives [join $names {, }]"
-      incr clock_buffers
-    }
-  }
-  puts "eco: $clock_buffers clock buffers for [llength $late_pins] late port registers"
+  # the walk and the buffers are those of the global-route stage
+  # (flow/clock_branches.tcl)
+  isolate_clock_branches $late_pins $eco_clock_wire_min $eco_clock_buffer eco
   # the port budgets from the moved mean
   read_sdc constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
@@ -327,12 +239,13 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-set mean [register_mean_arrival $register_pins]
+set means [clock_corner_means]
 foreach pin $late_pins {
-  puts [format "eco: %s now %+.1f ps from the mean" [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - $mean}]]
+  puts [format "eco: %s now %s ps from the mean" [get_full_name $pin] \
+    [join [lmap {corner offset} [clock_corner_offsets $pin $means] {format "%s %+.1f" $corner $offset}] ", "]]
 }
 set worst 0.0
 foreach pin $port_pins {
-  set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] - $mean))}]
+  set worst [expr {max($worst, abs([lindex [clock_worst_offset $pin $means] 0]))}]
 }
-puts [format "eco: register clock mean %.1f ps, port registers within %.1f ps of it" $mean $worst]
+puts [format "eco: port registers within %.1f ps of the mean at every corner" $worst]

@@ -43,14 +43,37 @@ report_worst_slack -min
 # +0.03 to -34.9 ps, round 2: +0.03 to -17.3 ps), and the second reroute's
 # -17.3 ps matched the extracted -18.1 ps, so a third round repairs on it.
 set block [ord::get_db_block]
+source flow/clock_branches.tcl
+set register_pins [all_registers -edge_triggered -clock_pins]
+set port_pins [port_register_clock_pins $register_pins]
 foreach round {1 2 3} {
   global_route -start_incremental
+  # Late port registers' clock branches get buffers of their own here,
+  # before the detailed route, on the estimated wires of the first global
+  # route. On route-8's tree the parameter cache reader's branches lost 72
+  # to 89 ps on two long clock nets, and sign-off read the port registers
+  # 55.9 ps from the mean at TT and 64.5 ps at FF (run route-9) where no Vt
+  # swap could move them; the same buffers as an ECO on the routed block
+  # cost an incremental route of 95 minutes, and the other sinks of the split
+  # nets then moved 54 ps earlier on wires that the ECO's repair could not
+  # see (run record route-10). Here the repair and the reroutes of the three
+  # rounds see them. The aim is that of the swap stage, 30 ps at every
+  # corner, against sign-off's 50 ps.
+  if {$round == 1} {
+    set late_pins [late_port_registers $port_pins $port_aim groute]
+    if {[llength $late_pins]} {
+      isolate_clock_branches $late_pins $eco_clock_wire_min $eco_clock_buffer groute
+      read_sdc constraints/func.sdc
+      unset_case_analysis [get_ports scan_en]
+      set_false_path -setup -from [get_ports scan_en]
+    }
+  }
   set cells_before [llength [$block getInsts]]
   repair_design -slew_margin $groute_slew_margin -cap_margin $cap_margin
   set cells_design [llength [$block getInsts]]
   repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
   set cells_setup [llength [$block getInsts]]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $groute_hold_margin
   puts "groute round $round: [expr {$cells_design - $cells_before}] cells from electrical repair, [expr {$cells_setup - $cells_design}] from setup repair, [expr {[llength [$block getInsts]] - $cells_setup}] from hold repair"
   report_hold_buffers groute
   # where each round's gain goes: the repair's own estimate, the legalised

@@ -115,13 +115,9 @@ puts "swap: $slew_swaps slew drivers to SLVT, [sta::max_slew_violation_count] sl
 # port path to 50 ps of the registers' mean arrival, and the routed clock
 # wires put a few beyond it (run route-5: 4 of 696, up to 64.2 ps at SS).
 # Buffers on such a register's clock path go to SLVT if it is late, or to
-# RVT if it is early, from the leaf up, until it lies within 30 ps at every
-# corner. A register's swaps are undone where they worsen the worst setup or
-# hold slack. Sign-off allows 50 ps; the aim keeps 20 ps for the session's
-# differences from sign-off's (on run route-7, u_param_cache.u_reader.count[0]
-# brought to +37.3 ps at SS stood at +51.1 ps at FF in sign-off, when the
-# stage read the slow corner alone).
-set port_aim 30.0
+# RVT if it is early, from the leaf up, until it lies within port_aim (30 ps,
+# flow/config.tcl) at every corner. A register's swaps are undone where they
+# worsen the worst setup or hold slack.
 # On route-8's block, the shader-read address registers had the six lowest
 # levels of their clock path in SLVT and stood 57 ps late; their path from
 # the root has eleven levels, the reader's count registers' twelve (four of
