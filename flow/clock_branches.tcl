@@ -123,8 +123,15 @@ proc isolate_clock_branches {late_pins wire_min buffer_cell prefix} {
         lappend groups [list $x $y [list $sink_name]]
       }
     }
+    set sinks [llength [get_pins -of_objects [get_nets -of_objects [get_pins $driver_name]] \
+      -filter "direction == input"]]
     foreach group $groups {
       lassign $group gx gy names
+      # a buffer that took every sink of the net would only add its delay
+      if {[llength $names] >= $sinks} {
+        puts "$prefix: $driver_name: the branches take all $sinks sinks of its net, no buffer"
+        continue
+      }
       # beside the driver, a fifth of the way towards the group
       set units [$block getDbUnitsPerMicron]
       set x [expr {double($driver_x + ($gx - $driver_x) / 5) / $units}]
