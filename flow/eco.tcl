@@ -115,6 +115,33 @@ if {$mode in {clock both}} {
   # the walk and the buffers are those of the global-route stage
   # (flow/clock_branches.tcl)
   isolate_clock_branches $late_pins $eco_clock_wire_min $eco_clock_buffer eco
+  # A net whose sinks the edit moved keeps its extracted wire in the session,
+  # which is no longer the wire it will have: in run route-10 the sinks left
+  # on delaynet_94_clk arrived 54 ps earlier once it was rerouted (94.6 to
+  # 40.4 ps of wire at SS), which the repair could not see, and the routed
+  # ECO read hold -26.63 ps. Those nets take the session's estimate (the
+  # platform's clock wire figures), and every other net its extracted wire.
+  set edited {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] ne [net_pins $net]} {
+      lappend edited $name
+    }
+  }
+  if {[llength $edited]} {
+    set file [open $build/$stage/edited_nets.txt w]
+    puts $file [join $edited "\n"]
+    close $file
+    puts [exec python3 flow/spef_drop.py $build/$from/$design.spef $build/$stage/edited_nets.txt \
+      $build/$stage/kept.spef]
+    estimate_parasitics -placement
+    foreach corner {SS TT FF} {
+      read_spef -corner $corner $build/$stage/kept.spef
+    }
+    file delete $build/$stage/kept.spef
+    puts "eco: [llength $edited] nets with moved sinks estimated: [join $edited {, }]"
+  }
   # the port budgets from the moved mean
   read_sdc constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
@@ -171,6 +198,48 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+# The nets of the cells beside a new or resized cell are routed again too:
+# the router's incremental run can find a neighbour's pin without an access
+# point (DRT-1231) on a net that the edit did not touch (run route-10's
+# first try: three scan pins, after 57 minutes). Beside means overlapping
+# the changed cell's outline widened by 3 um and one row on each side;
+# clock nets are left out.
+set units [$block getDbUnitsPerMicron]
+set reach_x [expr {3 * $units}]
+set reach_y [expr {round($row_height * $units)}]
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+}
+set neighbours 0
+if {[llength $boxes]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach area $boxes {
+      lassign $area ax0 ay0 ax1 ay1
+      if {$x1 > $ax0 && $x0 < $ax1 && $y1 > $ay0 && $y0 < $ay1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          # clock nets stay as routed: a rerouted leaf would move its registers
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}
+              && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] 1
+            incr neighbours
+          }
+        }
+        break
+      }
+    }
+  }
+}
+puts "eco: $neighbours nets of neighbouring cells added"
 # The nets in the detailed router's last violations are routed again too.
 set file [open $build/$from/drc.rpt]
 foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
