@@ -62,6 +62,11 @@ source flow/clock_branches.tcl
 set register_pins [all_registers -edge_triggered -clock_pins]
 set port_pins [port_register_clock_pins $register_pins]
 set late_pins [late_port_registers $port_pins $port_aim eco]
+# Clock pins over sign-off's clock slew limit (60 ps at TT) less 5 ps, read
+# at the worst corner of the session (route-11's block: 83.3 ps at SS where
+# sign-off read 77.8 ps at TT).
+set eco_clock_slew_limit 55.0
+set eco_clock_slew_buffer BUFx4f_ASAP7_75t_SL
 
 # A block without violations passes through unchanged.
 set file [open $build/$from/drc.rpt]
@@ -70,6 +75,16 @@ close $file
 puts "eco: $route_violations routing violations in $from"
 set violations [expr {$route_violations > 0}]
 if {$mode in {clock both} && [llength $late_pins] > 0} {
+  set violations 1
+}
+set slow_clock_pins 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property $pin slew_max] > $eco_clock_slew_limit} {
+    incr slow_clock_pins
+  }
+}
+puts "eco: $slow_clock_pins register clock pins over $eco_clock_slew_limit ps"
+if {$mode in {clock both} && $slow_clock_pins > 0} {
   set violations 1
 }
 if {$mode in {repair both} && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
@@ -115,6 +130,7 @@ if {$mode in {clock both}} {
   # the walk and the buffers are those of the global-route stage
   # (flow/clock_branches.tcl)
   isolate_clock_branches $late_pins $eco_clock_wire_min $eco_clock_buffer eco
+  buffer_slow_clock_pins $eco_clock_slew_limit $eco_clock_slew_buffer eco
   # A net whose sinks the edit moved keeps its extracted wire in the session,
   # which is no longer the wire it will have: in run route-10 the sinks left
   # on delaynet_94_clk arrived 54 ps earlier once it was rerouted (94.6 to
