@@ -122,7 +122,7 @@ ECO_FROM ?= swap
 ECO_MODE ?= both
 ECO_STAGE ?= eco
 export ECO_FROM ECO_MODE ECO_STAGE
-eco_inputs := flow/config.tcl flow/eco.tcl flow/clock_branches.tcl flow/spef_drop.py constraints/func.sdc $(BUILD)/$(ECO_FROM)/vit.odb
+eco_inputs := flow/config.tcl flow/eco.tcl flow/clock_branches.tcl flow/clock_slew.tcl flow/spef_drop.py constraints/func.sdc $(BUILD)/$(ECO_FROM)/vit.odb
 
 $(BUILD)/$(ECO_STAGE)/inputs.sha: $(eco_inputs) FORCE
 	$(record_inputs)

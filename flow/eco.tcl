@@ -59,6 +59,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # where the wires weigh more (run route-8: 57.6 ps at SS, 64.7 at FF), so
 # the clock ECO aims at port_aim (30 ps), as the swap stage does.
 source flow/clock_branches.tcl
+source flow/clock_slew.tcl
 set register_pins [all_registers -edge_triggered -clock_pins]
 set port_pins [port_register_clock_pins $register_pins]
 set late_pins [late_port_registers $port_pins $port_aim eco]
