@@ -3,7 +3,7 @@ Varying iterator integration notes
 
 The varying iterator (``vit``) is delivered as one flat hard block on ASAP7, with one clock at
 1.0 GHz, eight SRAM macros inside, full scan and a single supply pair. The figures below come from
-run route-2 (the whole flow to GDS of the RTL of commit ``0ca1fba``) or runs route-5 and route-7 (the
+run route-2 (the whole flow to GDS of the RTL of commit ``0ca1fba``) or runs route-5, route-7 and route-11 (the
 frozen RTL with its fix, commit ``dfc4f0a``, routed and repaired by Vt swaps), as each row says, and
 they will change with the closing run. The block is not signed off, and the open items are listed
 at the end.
@@ -100,10 +100,11 @@ layers.
 The specification allows a static drop of at most 3% of the supply on each rail, and since the
 drops of the levels add, the block takes that 3% of the chip's budget, counted from its M9 pins.
 The chip grid must therefore keep its own drop up to those pins within the chip's budget less 3%.
-Route-2 measured 2.86% on VSS and 2.61% on VDD, with each 256x128 macro drawing 4.0 mW and each
-256x64 2.5 mW. Route-5 measured 4.70% on VSS, north of the central macro row, on the earlier M8
-pitch of 32.4 um, which is over the limit (open items). The same run gave 77.62 mW for the workload at TT (51.11 mW of it in the macros,
-from their typical view), about 111 mA at 0.7 V.
+Sign-off's IR analysis of run route-11 measured 2.63% (18.4 mV) on VDD and 2.38% on VSS, worst
+at a clock buffer of the tag walker's gated tree near (71.4, 71.0) um, with each 256x128 macro
+drawing 4.0 mW and each 256x64 2.5 mW (route-2: 2.86% on VSS; route-5, on an earlier M8 pitch,
+4.70%). The same run gave 77.05 mW for the workload at TT (51.12 mW of it in the macros, from
+their typical view), about 110 mA at 0.7 V.
 
 Clock
 -----
@@ -123,21 +124,17 @@ every corner.
      - macros (mean)
      - source
    * - SS
-     - 395.9 to 514.4 ps (447.6 ps)
-     - 378.5 ps
-     - ``make clock-tree`` on the final block of run route-7 (``make signoff``), extracted wires
+     - 381.9 to 532.7 ps (445.8 ps)
+     - 387.4 ps
+     - ``make clock-tree`` on the final block of run route-11 (``make signoff``), extracted wires
    * - TT
-     - 289.9 to 391.5 ps (331.2 ps)
-     - 279.8 ps
+     - 280.9 to 404.1 ps (329.9 ps)
+     - 288.3 ps
      - the same
    * - FF
-     - 232.0 to 329.7 ps (266.9 ps)
-     - 225.5 ps
+     - 225.9 to 341.2 ps (266.1 ps)
+     - 234.0 ps
      - the same
-
-Route-7's block with the later swap stage (commit ``f9995a7``) took 17 more clock cells to SLVT,
-14 of them for port registers over 30 ps from the mean and 3 for hold at the shader buffers; the
-stage's own mean at SS moved by 0.3 ps, and sign-off's register mean at SS is 447.3 ps there.
 
 The port budgets below count from the mean arrival at the registers, so a chip tree that balances
 the block's pin to its mean insertion delay meets the block where the budgets assume.
@@ -229,31 +226,30 @@ of the typical view.
 Open items
 ----------
 
-The following stand in ``signoff/pending``, with the figures of run route-7 with the swap stage of
-commit ``f9995a7``, whose sign-off run fails on the first alone.
+The following stand in ``signoff/pending``, with the figures of run route-11 (``make signoff`` of
+commit ``f50e27a``), whose sign-off run fails on the first two alone.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
    * - item
-     - figure (run route-7)
-   * - static IR drop
-     - VSS 3.65% at (101.4, 152.3) um, in the first row above the central banks; the macro grid has
-       since lost its halo (tree-stage estimate 2.04%), not yet laid out
+     - figure (run route-11)
+   * - port registers from the mean
+     - TT 54.6 ps and FF 62.9 ps on 3 of 696 (``u_param_cache.u_reader.count``), against 50 ps;
+       SS 42.4 ps
+   * - clock slew
+     - 77.8 ps at TT on 2 register clock pins, against 60 ps
    * - clock tree
-     - register insertion 447.6 ps and skew 118.5 ps at SS, against the plan's 350 ps and 50 ps
-   * - timing models
-     - the FF model's output arrival at ``l2_rready`` is 5.5 ps earlier than flat timing, against a
-       tolerance of 5 ps (``make views-check``)
+     - register insertion 445.8 ps and skew 150.8 ps at SS, against the plan's 350 ps and 50 ps
 
 These are open for integration as well:
 
-- The block's timing models, SPEF and hand-off power come from route-7's block with the swap
-  stage of its ``make signoff`` run (commit ``a65e284``); the later swap stage changed only Vt
-  flavours, so the wires and SPEF stand, and the models were rebuilt with it by ``make views``.
-- The clock tree misses the plan's targets of 350 ps insertion and 50 ps skew at SS (447.6 ps and
-  118.5 ps on route-7's routed block), so the chip's tree balances to a later and wider pin than
+- The block's timing models, SPEF and hand-off power come from route-11's block; the reader's
+  three port registers stand up to 12.9 ps further from the mean than the port budgets allow
+  for at FF.
+- The clock tree misses the plan's targets of 350 ps insertion and 50 ps skew at SS (445.8 ps and
+  150.8 ps on route-11's routed block), so the chip's tree balances to a later and wider pin than
   planned.
 - Hold at the block's outputs is optimistic on the timing models, as described under hand-off
   views.

@@ -121,6 +121,9 @@ the present flow, whose sign-off figures ``signoff.csv`` holds, written by ``sig
 Later records: ``route-6.rst``, ``route-7.rst`` (the block with the swap stage of ``f9995a7``
 that missed only the VSS drop), ``route-8.rst`` (the macro grid without halo) and ``route-9.rst``
 (route-8's routed block with the flow's extraction matched to sign-off's, the ECO with buffers
-that did not finish its route, and the Vt swaps again); their figures are in those records.
+that did not finish its route, and the Vt swaps again), ``route-10.rst`` (the ECO with buffers
+routed on route-9's block, whose build folder was lost before it was finished) and ``route-11.rst``
+(``make signoff`` from synthesis with the clock-branch step and the hold margin at global route);
+their figures are in those records.
 ``bench-3.rst`` records a testbench run (mutant survivors, reset tests and the strips goal), which
 builds no layout and so has no row here.

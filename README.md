@@ -8,46 +8,45 @@ as FP16 or FP32 into double-buffered shader input buffers that a shader core rea
 valid/ready. It is one flat block on ASAP7 at 1.0 GHz with eight SRAM macros, full scan and three
 levels of clock gating.
 
-![routed block](runs/route-9.png)
+![routed block](runs/route-11.png)
 
-The block is **not signed off**. Its best block is that of run route-9 (`runs/route-9.rst`): the
-routed block of run route-8 (`make signoff` from a clean checkout of f44084e, macro grid without
-halo), taken with the flow of this commit through the Vt swaps again (`make trim TRIM_FROM=swap`)
-on wires extracted as sign-off extracts them, finished, given its views and signed off (signoff
-1.6d). It passes 26 checks, among them routing, drc, lvs, ir (VSS 2.79%), gatesim, equiv, rtl,
-power, macros and mutants, with setup +4.15 ps at SS, no slew pin and the port registers within
-50 ps at SS. Two misses stand in `signoff/pending`: hold at FF on one scan input link (-0.897 ps),
-and the port registers at TT (55.9 ps) and FF (64.5 ps), where the parameter cache reader's long
-clock wires weigh more. The ECO with buffers that addresses both (`make eco`) was written and its
-edits measured, but its incremental route stopped with DRT-1231 after 100 minutes and was not
-repeated in the session. Route-7's block met every timing check but missed the VSS drop (3.65%)
-on the old macro grid. The macros have a typical Liberty view only, so every timing and power
+The block is **not signed off**. Its best block is that of run route-11 (`runs/route-11.rst`):
+`make signoff JOBS=8` in a checkout of f50e27a with an empty build folder, the whole flow from
+synthesis to GDS, views and the full `signoff` run (signoff 1.6d). It passes 27 checks, among
+them slack (setup +3.34 ps at SS, hold met at every corner in both modes, +1.46 ps at FF),
+electrical, routing, drc, lvs, ir (VDD 2.63%), gatesim, equiv, rtl, power, macros and mutants, and
+every own measurement but the clock tree's insertion and skew. Two clock misses stand in
+`signoff/pending`: three of the parameter cache reader's port registers at TT (54.6 ps) and FF
+(62.9 ps) from the registers' mean, against 50 ps, and the clock slew at TT on two register clock
+pins (77.8 ps, against 60), where the tree stage left a leaf buffer midway between two registers
+74 um apart. The ECO of `make eco` gives both a buffer of their own; its run on route-11's block
+is not part of that record. The macros have a typical Liberty view only, so every timing and power
 figure that includes them is an estimate.
 
 ## Targets and results
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack at least 0 | +4.15 ps | full `signoff`, run route-9 |
-| hold at SS, TT, FF | slack at least 0 | +2.13, +5.19, -0.897 ps (missed at FF on one scan input link) | full `signoff`, run route-9 |
-| slew | 320 ps (Liberty) | no pin over (route-8 before the trim: 14 pins, 326.7 ps) | full `signoff`, run route-9 |
-| routing, DRC, LVS | clean | 0 router violations, DRC deck and LVS pass | full `signoff`, run route-9 |
-| die area, fixed at RTL freeze | 39,390 to 39,400 um2 | 39,397.6 um2 (249.858 x 157.68 um) | full `signoff`, run route-7 |
-| cycles per tile, four full tiles, eight FP32 varyings | at most 2,600 | 2,493.75 | bench `workload`, full `signoff`, run route-7 |
-| cycles per tile, eight vertical strips | at most 2,600 | 2,272.25 | bench `strips`, full `signoff`, run route-7 |
-| hit latency, run formed to first shader-buffer write | at most 28 cycles | 24, FP32 and FP16 | `make hit-latency`, run route-7 |
-| flops behind clock gates | at least 92% | 99.45% | `make clock-gating`, run route-7 |
-| SLVT share of cells | at most 32% | 0.42% | `make vt-share`, run route-7 (swap stage of a65e284) |
-| starting utilization | 56% | 56% at the floorplan, 62.57% routed | `make utilization`, run route-7 |
-| idle standard-cell power, at SS | at most 15% of full | 14.0% at SS (3.094 of 22.071 mW), 7.0% at TT | `make final-measure`, run route-7 (swap stage of a65e284, extracted wires) |
-| partial-load standard-cell power, at SS | at most 40% of full | 39.7% at SS (8.769 mW), 35.8% at TT | `make final-measure`, run route-7 (swap stage of a65e284, extracted wires) |
-| total power, workload | | 77.05 mW, 51.12 mW of it in the macros (estimate) | full `signoff`, run route-9 |
-| static IR drop per rail | at most 3% | VSS 2.79% (route-7, old grid: 3.65%, missed) | full `signoff`, run route-9 |
-| clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | SS met, TT 55.9 ps, FF 64.5 ps (missed; route-7: 49.8 ps); clock slew 59.1 ps | full `signoff`, run route-9 |
-| clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 447.6 ps, 118.5 ps (missed) | `make clock-tree`, run route-7 |
-| flat timing of the one level, every mode and corner | slack at least 0 | setup -6.3 ps at SS on 3 endpoints, hold -3.5 ps at FF on 20 (missed; block of the swap stage of a65e284, before its fixes) | `make flat-timing`, run route-7 |
-| hand-off views read back, port timing against flat | within 5 ps | SS 4.3, TT 4.9, FF 5.5 ps at l2_rready (missed at FF); pins, sides, layers and supplies as planned | `make views-check`, run route-7 (swap stage of a65e284) |
-| final netlist against the RTL | matches | every register proved | `signoff` (rtl), runs route-6 and route-7 |
+| core clock, setup at SS | 1.0 GHz, slack at least 0 | +3.34 ps (TT +130.0, FF +187.6) | full `signoff`, run route-11 |
+| hold at SS, TT, FF | slack at least 0 | +8.59, +6.17, +1.46 ps, both modes | full `signoff`, run route-11 |
+| slew | 320 ps (Liberty) | no pin over (worst 319.6 ps at SS) | full `signoff`, run route-11 |
+| routing, DRC, LVS | clean | 0 router violations, DRC deck and LVS pass | full `signoff`, run route-11 |
+| die area, fixed at RTL freeze | 39,390 to 39,400 um2 | 39,397.6 um2 (249.858 x 157.68 um) | full `signoff`, run route-11 |
+| cycles per tile, four full tiles, eight FP32 varyings | at most 2,600 | 2,493.8 | bench `workload`, full `signoff`, run route-11 |
+| cycles per tile, eight vertical strips | at most 2,600 | 2,272.2 | bench `strips`, full `signoff`, run route-11 |
+| hit latency, run formed to first shader-buffer write | at most 28 cycles | 24, FP32 and FP16 | `make hit-latency`, run route-11 |
+| flops behind clock gates | at least 92% | 99.45% | `make clock-gating`, run route-11 |
+| SLVT share of cells | at most 32% | 0.44% | `make vt-share`, run route-11 |
+| starting utilization | 56% | 56% at the floorplan, 62.65% routed | `make utilization`, run route-11 |
+| idle standard-cell power, at SS | at most 15% of full | 14.1% at SS (3.129 mW), 7.0% at TT | `make final-measure`, run route-11 (extracted wires) |
+| partial-load standard-cell power, at SS | at most 40% of full | 39.8% at SS (8.822 mW), 35.8% at TT | `make final-measure`, run route-11 (extracted wires) |
+| total power, workload | | 77.05 mW, 51.12 mW of it in the macros (estimate) | full `signoff`, run route-11 |
+| static IR drop per rail | at most 3% | VDD 2.63%, VSS 2.38% | full `signoff`, run route-11 |
+| clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | SS 42.4 ps, TT 54.6 ps, FF 62.9 ps (missed on 3 of 696); clock slew 77.8 ps on 2 pins (missed) | full `signoff`, run route-11 |
+| clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 445.8 ps, 150.8 ps (missed) | `make clock-tree`, run route-11 |
+| flat timing of the one level, every mode and corner | slack at least 0 | setup +3.3 ps at SS, hold +1.5 ps at FF | `make flat-timing`, run route-11 |
+| hand-off views read back, port timing against flat | within 5 ps | SS 3.35, TT 3.75, FF 4.26 ps at l2_rready; pins, sides, layers and supplies as planned | `make views-check`, run route-11 |
+| final netlist against the RTL | matches | every register proved | `signoff` (rtl), run route-11 |
 | reciprocal monotonic, within one ulp | | yes, 0.52 ulp worst | `make model-check` |
 | bench mutants caught | 85% of all, 70% of control | 96.7%, 95% (two survivors, argued in runs/bench-3.rst) | `signoff --only ...,mutants`, run bench-4 |
 | line and branch coverage | 90% | 100%, 100% | `signoff --only ...,coverage`, run bench-4 |
@@ -88,8 +87,8 @@ cell), the netlist, SPEF and SDC.
 The tools are those of the machine: `signoff` (the sign-off command this project is held to, and
 the only judge of sign-off), Yosys with `read_slang`, OpenROAD, KLayout's Python module
 (`$PYTHON_EXE`), Verilator, Icarus Verilog, Python 3 with NumPy, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. `make signoff` took about three hours on 15 cores in run route-7, 91 minutes of
-them in detailed routing, and up to 38 GB of memory; on a busier machine (route-6) it took seven.
+OpenROAD-flow-scripts under `$FLOW_HOME`. `make signoff` took about three hours on 15 cores in run route-11, 85 minutes of
+them in detailed routing, and up to 37 GB of memory; on a busier machine (route-6) it took seven.
 
 ## Layout of the repository
 
