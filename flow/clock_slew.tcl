@@ -15,13 +15,13 @@ proc buffer_slow_clock_pins {limit buffer_cell prefix} {
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew <= $limit} continue
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
     set name ${prefix}_clkslew_$count
     insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
       -buffer_name $name -net_name ${prefix}_clkslewnet_$count
-    set new_net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    set new_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     $new_net setSigType CLOCK
     puts [format "%s: %s at %.1f ps gets %s" $prefix [get_full_name $pin] $slew \
       [[[$new_net getFirstOutput] getInst] getName]]
