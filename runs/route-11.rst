@@ -104,3 +104,39 @@ the M5 wire figures, read 32.6 ps for the same stage. The estimate of clock wire
 before detailed routing is the gap: the buffers of the global-route stage need the extracted
 figure to see these branches. The clock slew miss comes from the tree stage's leaf split, which
 placed a leaf buffer midway between its two registers, 74 um apart.
+
+ECO with clock-branch and clock-slew buffers (not completed)
+------------------------------------------------------------
+
+``make eco`` on the swap stage's block (``ECO_MODE=both``, fourteen threads, commit ``dae3c2f``)
+found 20 port registers over the 30 ps aim and 4 register clock pins over 55 ps of slew. It gave
+the reader's ``count`` and ``write_pointer`` branches a buffer of their own (``eco_clkbuf_0``,
+taking ``clkbuf_leaf_47_u_param_cache.gated_clock_regs_1`` and ``_2`` off a net where they lost
+84.6 and 82.5 ps of wire), put a buffer beside each of the four slow clock pins (worst
+``u_tag_walker.entry_quads[107]``, 83.3 ps), and read the five nets whose sinks moved on the
+session's estimate in place of their extracted wires (``flow/spef_drop.py``): setup -66.84 ps
+and hold -64.10 ps before repair, which then resized 31 cells and placed 25 hold buffers (51 new
+or resized cells). With the nets of the cells beside them, 1,086 nets were touched and 1,053
+wires removed.
+
+The incremental route stopped in its third pass with DRT-1231 in each of three tries, on pins of
+nets that no edit had touched: ``u_writer.side_fp16[6]``'s ``D`` and
+``g_lane[3].u_lane.u_multiply.pair_1[91]``'s ``SI`` (try 1, 52 minutes), then
+``u_anchor.u_v_channel.e1_offset[10]``'s ``SI`` and ``g_lane[2].u_lane.w_store[92]``'s ``SE``
+(try 2, 59 minutes), each try removing the previous pins' nets as well. Both tries read 5,419
+violations after the first pass and 2,188 after the second. The third try was stopped in its
+second pass, since it could not have been finished and signed off in the session. The same three
+scan pins stopped the ECOs of runs route-9 and route-10 on route-8's placement, which this run
+shares: the loss of access is tied to those pins, not to the patch, and widening the rerouted
+area around the new cells did not prevent it. No block of the ECO was routed, so the swap stage's
+block above stays the run's result.
+
+Open
+----
+
+- Port registers at TT and FF (3 of 696 over 50 ps) and clock slew at TT (2 pins): the ECO's edits
+  are written and measured in its session; its route needs the DRT-1231 pins' cause found (the
+  same three scan pins in three runs), or the edits moved ahead of the detailed route, with the
+  global route's clock wire estimate corrected to the extraction so that the global-route stage
+  sees the late branches.
+- The run is one ``make signoff`` from synthesis; the ECO above is a separate stage on its block.

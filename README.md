@@ -19,8 +19,9 @@ every own measurement but the clock tree's insertion and skew. Two clock misses 
 `signoff/pending`: three of the parameter cache reader's port registers at TT (54.6 ps) and FF
 (62.9 ps) from the registers' mean, against 50 ps, and the clock slew at TT on two register clock
 pins (77.8 ps, against 60), where the tree stage left a leaf buffer midway between two registers
-74 um apart. The ECO of `make eco` gives both a buffer of their own; its run on route-11's block
-is not part of that record. The macros have a typical Liberty view only, so every timing and power
+74 um apart. The ECO of `make eco` gives both a buffer of their own; on route-11's block its
+incremental route stopped with DRT-1231 on untouched scan pins in each of three tries, so no
+block of it was routed. The macros have a typical Liberty view only, so every timing and power
 figure that includes them is an estimate.
 
 ## Targets and results
