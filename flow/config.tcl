@@ -175,6 +175,14 @@ set groute_slew_margin 20
 # +51.1 ps at FF in sign-off, when the swap stage read the slow corner alone).
 set port_aim 30.0
 
+# Register clock pins whose edge at global route is slower than this (ps, SS)
+# get a buffer of their own beside them. On route-11's block the global-route
+# estimate read the four slowest pins at 0.68 to 0.85 of their extracted slew
+# (63.7 ps for 83.3 at u_tag_walker.entry_quads[107]), and sign-off allows
+# 60 ps, which the extraction reaches at about 64 ps at SS.
+set groute_clock_slew_max 40.0
+set clock_slew_buffer BUFx4f_ASAP7_75t_L
+
 # scan
 set scan_chains 8
 

@@ -51,7 +51,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # can be 100 um from the registers it drives, and the clock edge at those
 # registers then reaches 170 ps. Such a leaf is split in two along its longer
 # side when its registers spread over more than 40 um, and each buffer moves
-# to the middle of its registers.
+# to the middle of its registers. Halves are split again until none spreads
+# that far: after two rounds, one leaf of run route-11 still drove two
+# registers 74 um apart from a buffer midway (77.8 ps of slew at TT).
 proc register_clock_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -80,7 +82,8 @@ proc place_at_centre {inst pins} {
 set units [$block getDbUnitsPerMicron]
 set moved 0
 set split 0
-foreach round {1 2} {
+for {set round 1} {$round <= 10} {incr round} {
+  set split_before $split
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
@@ -120,8 +123,9 @@ foreach round {1 2} {
       }
     }
   }
+  if {$split == $split_before} break
 }
-puts "cts: $moved leaf buffers moved to their registers, $split leaves split"
+puts "cts: $moved leaf buffers moved to their registers, $split leaves split in $round rounds"
 global_connect
 detailed_placement
 

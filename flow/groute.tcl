@@ -46,27 +46,33 @@ set block [ord::get_db_block]
 source flow/clock_branches.tcl
 set register_pins [all_registers -edge_triggered -clock_pins]
 set port_pins [port_register_clock_pins $register_pins]
+source flow/clock_slew.tcl
 foreach round {1 2 3} {
   global_route -start_incremental
   # Late port registers' clock branches get buffers of their own here,
-  # before the detailed route, on the estimated wires of the first global
-  # route. On route-8's tree the parameter cache reader's branches lost 72
+  # before the detailed route, and so do register clock pins with a slow
+  # edge. On route-8's tree the parameter cache reader's branches lost 72
   # to 89 ps on two long clock nets, and sign-off read the port registers
   # 55.9 ps from the mean at TT and 64.5 ps at FF (run route-9) where no Vt
   # swap could move them; the same buffers as an ECO on the routed block
-  # cost an incremental route of 95 minutes, and the other sinks of the split
-  # nets then moved 54 ps earlier on wires that the ECO's repair could not
-  # see (run record route-10). Here the repair and the reroutes of the three
-  # rounds see them. The aim is that of the swap stage, 30 ps at every
-  # corner, against sign-off's 50 ps.
-  if {$round == 1} {
-    set late_pins [late_port_registers $port_pins $port_aim groute]
-    if {[llength $late_pins]} {
-      isolate_clock_branches $late_pins $eco_clock_wire_min $eco_clock_buffer groute
-      read_sdc constraints/func.sdc
-      unset_case_analysis [get_ports scan_en]
-      set_false_path -setup -from [get_ports scan_en]
-    }
+  # cost an incremental route of 95 minutes (run record route-10). The aim
+  # is that of the swap stage, 30 ps at every corner, against sign-off's
+  # 50 ps. Every round looks again, on the wires of the last reroute: on
+  # route-11's tree the first global route put the reader's count[0] 16 ps
+  # after the mean at SS and the last one 68 ps (the extraction 85 ps), since
+  # the reroutes after repair lengthen the clock nets, so a check on the
+  # first route alone found nothing.
+  set late_pins [late_port_registers $port_pins $port_aim "groute round $round"]
+  set clock_edits 0
+  if {[llength $late_pins]} {
+    incr clock_edits [isolate_clock_branches $late_pins $eco_clock_wire_min $eco_clock_buffer \
+      groute$round]
+  }
+  incr clock_edits [buffer_slow_clock_pins $groute_clock_slew_max $clock_slew_buffer groute$round]
+  if {$clock_edits} {
+    read_sdc constraints/func.sdc
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
   }
   set cells_before [llength [$block getInsts]]
   repair_design -slew_margin $groute_slew_margin -cap_margin $cap_margin
