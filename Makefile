@@ -77,7 +77,7 @@ $(BUILD)/place/timing.rpt: $(BUILD)/place/report.sha
 place: $(BUILD)/place/timing.rpt
 
 # clock tree, with repair at both corners once the tree is built
-cts_inputs := flow/config.tcl flow/cts.tcl constraints/func.sdc $(BUILD)/place/vit.odb
+cts_inputs := flow/config.tcl flow/cts.tcl flow/gate_padding.tcl constraints/func.sdc $(BUILD)/place/vit.odb
 
 $(BUILD)/cts/inputs.sha: $(cts_inputs) FORCE
 	$(record_inputs)
@@ -89,7 +89,7 @@ cts: $(BUILD)/cts/vit.odb
 
 # global route, with the late port registers' clock branches buffered and
 # repair on its parasitics
-groute_inputs := flow/config.tcl flow/groute.tcl flow/clock_branches.tcl constraints/func.sdc $(BUILD)/cts/vit.odb
+groute_inputs := flow/config.tcl flow/groute.tcl flow/clock_branches.tcl flow/clock_slew.tcl constraints/func.sdc $(BUILD)/cts/vit.odb
 
 $(BUILD)/groute/inputs.sha: $(groute_inputs) FORCE
 	$(record_inputs)
@@ -122,7 +122,7 @@ ECO_FROM ?= swap
 ECO_MODE ?= both
 ECO_STAGE ?= eco
 export ECO_FROM ECO_MODE ECO_STAGE
-eco_inputs := flow/config.tcl flow/eco.tcl flow/clock_branches.tcl flow/clock_slew.tcl flow/spef_drop.py constraints/func.sdc $(BUILD)/$(ECO_FROM)/vit.odb
+eco_inputs := flow/config.tcl flow/eco.tcl flow/clock_branches.tcl flow/clock_slew.tcl flow/access_check.tcl flow/spef_drop.py constraints/func.sdc $(BUILD)/$(ECO_FROM)/vit.odb
 
 $(BUILD)/$(ECO_STAGE)/inputs.sha: $(eco_inputs) FORCE
 	$(record_inputs)

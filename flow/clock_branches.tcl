@@ -136,13 +136,20 @@ proc isolate_clock_branches {late_pins wire_min buffer_cell prefix} {
       set units [$block getDbUnitsPerMicron]
       set x [expr {double($driver_x + ($gx - $driver_x) / 5) / $units}]
       set y [expr {double($driver_y + ($gy - $driver_y) / 5) / $units}]
-      set name ${prefix}_clkbuf_$count
-      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $names] -location [list $x $y] \
-        -buffer_name $name -net_name ${prefix}_clknet_$count
-      # insert_buffer appends a number to the names it is given
-      set new_net [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $names 0]]]]]
+      # made in the database and legalised with the next detailed placement,
+      # as the clock slew buffers are (flow/clock_slew.tcl)
+      set new_inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] ${prefix}_clkbuf_$count]
+      set new_net [odb::dbNet_create $block ${prefix}_clknet_$count]
       $new_net setSigType CLOCK
-      set new_inst [[$new_net getFirstOutput] getInst]
+      [$new_inst findITerm A] connect [sta::sta_to_db_net [get_nets -of_objects [get_pins $driver_name]]]
+      [$new_inst findITerm Y] connect $new_net
+      foreach name $names {
+        set sink [sta::sta_to_db_pin [get_pins $name]]
+        $sink disconnect
+        $sink connect $new_net
+      }
+      $new_inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+      $new_inst setPlacementStatus PLACED
       puts "$prefix: [$new_inst getName] ([[$new_inst getMaster] getName]) at $x $y drives [join $names {, }]"
       incr count
     }

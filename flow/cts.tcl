@@ -126,6 +126,10 @@ for {set round 1} {$round <= 10} {incr round} {
   if {$split == $split_before} break
 }
 puts "cts: $moved leaf buffers moved to their registers, $split leaves split in $round rounds"
+
+# delay padding below the unit gates (flow/gate_padding.tcl)
+source flow/gate_padding.tcl
+move_padding_below_gates
 global_connect
 detailed_placement
 

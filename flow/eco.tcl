@@ -215,48 +215,6 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
-# The nets of the cells beside a new or resized cell are routed again too:
-# the router's incremental run can find a neighbour's pin without an access
-# point (DRT-1231) on a net that the edit did not touch (run route-10's
-# first try: three scan pins, after 57 minutes). Beside means overlapping
-# the changed cell's outline widened by 3 um and one row on each side;
-# clock nets are left out.
-set units [$block getDbUnitsPerMicron]
-set reach_x [expr {3 * $units}]
-set reach_y [expr {round($row_height * $units)}]
-set boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
-}
-set neighbours 0
-if {[llength $boxes]} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
-    foreach area $boxes {
-      lassign $area ax0 ay0 ax1 ay1
-      if {$x1 > $ax0 && $x0 < $ax1 && $y1 > $ay0 && $y0 < $ay1} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          # clock nets stay as routed: a rerouted leaf would move its registers
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}
-              && ![dict exists $touched [$net getName]]} {
-            dict set touched [$net getName] 1
-            incr neighbours
-          }
-        }
-        break
-      }
-    }
-  }
-}
-puts "eco: $neighbours nets of neighbouring cells added"
 # The nets in the detailed router's last violations are routed again too.
 set file [open $build/$from/drc.rpt]
 foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
@@ -267,10 +225,9 @@ foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
 }
 close $file
 # Pins that an earlier try of this stage's router found without an access
-# point (DRT-1231): their nets' wires go too. The router can lose the access
-# of a pin on an untouched net beside the patch (run route-2, first ECO tries:
-# u_param_cache.u_slots.tags[323]'s SE). The Makefile collects them from the
-# failed try's log and runs the stage again.
+# point (DRT-1231): their nets' wires go too, should the access check below
+# miss one. The Makefile collects them from the failed try's log and runs
+# the stage again.
 set access_file $build/$stage/access_pins.txt
 if {[file exists $access_file]} {
   set file [open $access_file]
@@ -303,6 +260,23 @@ if {[llength $changed] == 0 && [dict size $touched] == 0} {
   puts "eco: nothing to repair"
   file copy -force $build/$from/drc.rpt $build/$stage/drc.rpt
 } else {
+  # Kept wires that end on a pin out of reach of the pin's access points, as
+  # the router computes them again here, go too. In runs route-9 to route-11
+  # the ECO's route stopped with DRT-1231 in its third pass on four such pins
+  # of untouched nets (flow/access_check.tcl).
+  source flow/access_check.tcl
+  pin_access
+  set access_nets [wire_access_nets]
+  set access_destroyed 0
+  foreach name $access_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr access_destroyed
+    }
+  }
+  puts "eco: $access_destroyed more wires removed for pin access"
+
   detailed_route -output_drc $build/$stage/drc.rpt -drc_report_iter_step 10 -verbose 1
 }
 check_antennas
