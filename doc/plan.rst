@@ -545,7 +545,12 @@ pin and its clock input. Besides the builder itself, the stage takes these steps
 * The builder places a leaf buffer on its H-tree, which for a sparse gated net can stand 100 um
   from its registers and give them a 170 ps clock edge. A leaf whose registers spread over more
   than 40 um is split in two along its longer side, and every leaf buffer moves to the middle of
-  its registers, in two rounds.
+  its registers. The halves are split again until no leaf spreads over 40 um (after two rounds,
+  one leaf of run route-11 still drove two registers 74 um apart, with 77.8 ps of slew at TT).
+* Where a chain of the builder's delay buffers leads only to unit gates, through root-tree
+  buffers, it is taken out, and each of those gates gets a chain of the same length below its
+  output, so that its registers keep their arrival and the padding toggles only while the gate
+  is open (``flow/gate_padding.tcl``).
 * The builder delays the ungated registers to the latest gated branch, and most port registers
   are ungated. Delay buffers are taken out of the chain in front of the ungated tree until its
   registers sit at the mean arrival, which the port budgets count from.
@@ -605,8 +610,14 @@ against 2,007, but carried the ungated tree out to 781 gates and doubled the bui
 buffers, so that standard-cell power at SS rose from 3.030 to 3.939 mW at idle and from 8.726 to
 10.864 mW at partial load, over both ratios (run record route-7). The flow therefore does not
 clone. A tree that balances a gated branch with delay below its gate, where the padding stops with
-the gate, is the change that both targets and the power ratios allow; the builder has no option
-for it.
+the gate, is the change that both targets and the power ratios allow, and the builder has no option
+for it. ``flow/gate_padding.tcl`` now makes it for the chains that lead only to unit gates (15
+gates, 45 delay buffers off the root tree), which saved 0.27 mW at idle and 0.25 mW at partial load
+on the tree stage and left insertion and skew as they were (run record tree-12). Cloning only the
+parameter cache's unit gate, one copy for each quadrant of its sinks, took the mean insertion from
+455.8 to 405.4 ps on the same block at no cost in power, but the skew rose from 94.2 to 121.6 ps,
+since the latest registers behind the cache's register gates did not move. The flow does not clone
+yet.
 
 RTL freeze
 ----------

@@ -124,6 +124,9 @@ that missed only the VSS drop), ``route-8.rst`` (the macro grid without halo) an
 that did not finish its route, and the Vt swaps again), ``route-10.rst`` (the ECO with buffers
 routed on route-9's block, whose build folder was lost before it was finished) and ``route-11.rst``
 (``make signoff`` from synthesis with the clock-branch step and the hold margin at global route);
-their figures are in those records.
+their figures are in those records. ``estimates-11.rst`` compares the tree-stage and global-route
+wire estimates with route-11's extraction, ``tree-12.rst`` holds the tree-stage trials on route-12's
+placement (padding below the unit gates, the parameter cache's unit gate cloned), and
+``route-12.rst`` the closing run of ``e1cf5c0``.
 ``bench-3.rst`` records a testbench run (mutant survivors, reset tests and the strips goal), which
 builds no layout and so has no row here.

@@ -1,0 +1,169 @@
+route-12: the closing run, with padding below the unit gates and the clock checked on every reroute
+======================================================================================================
+
+This run is ``make signoff JOBS=8`` in a clean checkout of commit ``e1cf5c0`` with an empty build
+folder. Against route-11 it brings four changes:
+
+- the tree stage splits leaves until none spreads over 40 um (``flow/cts.tcl``);
+- delay chains that lead only to unit gates move below each gate (``flow/gate_padding.tcl``,
+  trial B of run record tree-12);
+- the global-route stage looks for late port registers and slow register clock pins in every
+  round, on the last reroute's wires (run record estimates-11), and makes its clock buffers in the
+  database;
+- the ECO reroutes every kept wire that ends on a pin out of reach of its access points (below).
+
+First try
+---------
+
+The first try, of commit ``ffb1374``, stopped in global route after 40 minutes with signal 8:
+
+.. code-block:: text
+
+   groute round 1: 696 port registers, register clock mean by corner SS 454.1, TT 335.2, FF 269.5 ps, 0 over 30 ps late
+   Signal 8 received
+    2# dpl::Opendp::pointOffMacro(dpl::Node const&) in /usr/local/bin/openroad.bin
+    3# dpl::Opendp::legalCellPos(odb::dbInst*) in /usr/local/bin/openroad.bin
+    4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*) in /usr/local/bin/openroad.bin
+
+It was the first clock slew buffer of that stage, placed with ``insert_buffer -location``. The
+same command had run in ECO sessions and in a tree-stage session of our own, so we did not find
+why it failed here. The clock buffers of the global-route stage and of the ECO are now made and
+connected in the database and legalised with the next detailed placement, which a tree-stage
+session checked (``check_placement`` clean after seven slew buffers and six branch buffers).
+
+Stage times
+-----------
+
+.. code-block:: text
+
+   synth        113.1 s     0.66 GB
+   floorplan     62.3 s     1.48 GB
+   scan          43.1 s     0.74 GB
+   place        137.1 s     1.12 GB
+   cts          534.4 s     3.08 GB
+   groute     2,285.6 s     4.66 GB
+   route      5,448.3 s    37.16 GB   (fourteen threads)
+   swap         855.1 s     4.08 GB   (two copies at once, see below)
+   finish        11.5 s, GDS 53.1 s
+   views        119.9 s, then 58.0, 63.1 and 66.1 s for the SS, TT and FF models
+   signoff    1,509 s                 (signoff 1.6d, -j 8)
+   in all    13,236 s to the end of the own measurements
+
+The swap stage ran twice at once: the ECO's script, started beside the run, took the swap
+stage's timing file for its end and started ``make eco``, which found no swap database and ran
+the stage itself. Both sessions read the same inputs on four threads and wrote their database
+within the same second. The ECO and the finish stage both read it back without error.
+
+Tree and global route
+---------------------
+
+The tree stage is trial B of run record tree-12: 251 leaves split in five rounds, the padding of
+15 unit gates moved below them, 2,099 hold buffers (679 on scan links), setup +7.25 ps and hold
+-3.12 ps after repair.
+
+.. code-block:: text
+
+   round   cells added (electrical, setup, hold)   after repair     after reroute      port registers over 30 ps
+   before                                                           -17.18 / -16.08
+   1       619, -1, 264                             +2.16 / +3.01    -124.56 / -62.54   2
+   2       177, 10, 328                             +1.68 / +3.01    -36.99 / +3.01     24
+   3       3, 0, 0                                  +0.15 / +3.01    +0.15 / +3.01      24
+   (setup / hold in ps, SS, TT and FF in one session; 2,691 hold buffers, 941 on scan links)
+
+From round 2 on, the stage read 24 port registers over the 30 ps aim, all of them the parameter
+cache reader's, but no stage of their clock paths had more than 40 ps of wire on the estimate, so
+it placed no buffer. On the reader's ``count[0]`` path, for example, the stage from
+``clkbuf_3_4__f_u_param_cache.gated_clock_regs`` (13 sinks, 38.7 fF) through
+``clkbuf_leaf_47_u_param_cache.gated_clock_regs_1`` took 70.9 ps at SS on the stage's own
+estimate, wire and leaf buffer together, where the ECO on route-11's extracted block read 84.6 ps
+of wire alone. No register clock pin was over 40 ps of slew.
+
+Detailed route and swap stage
+-----------------------------
+
+Seven passes (24,347 / 2,076 / 1,299 / 35 / 7 / 7 / 0 violations) in 90.8 minutes, 687,916 um of
+wire and 1,161,143 vias. On the extracted wires: setup -58.72 ps (TNS -0.51 ns), hold -30.36 ps.
+The swap stage took 217 cells to SLVT for setup, 1,354 to RVT for hold, 20 clock cells for port
+registers and 36 hold capture leaves to SLVT, and ended at setup -4.17 ps, hold +1.97 ps and 15
+slew pins over 320 ps. Every port register stood within 40 ps of the mean at every corner.
+
+Sign-off of the swap stage's block
+----------------------------------
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 554 s
+           fail slew/func/SS: 15 pins over; worst u_param_cache.u_queue.slots[36]$_DFF_P_/D 0.3435 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 564 s
+           fail setup/func/SS: -0.00369 ns (at least 0), l2_rvalid to _149103_/ENA; 1 of 27894 endpoints miss
+   FAIL  clocks       10 of 12 items passed, 1038 s
+           fail pending/port_skew/*: nothing fails under the pending row vit:clocks:port_skew/*: remove the row
+           fail pending/slew/*: nothing fails under the pending row vit:clocks:slew/*: remove the row
+   SIGNOFF FAIL vit (not signed off): 25 passed; failed: slack, clocks, electrical
+
+Port skew and clock slew now pass, and their pending rows are removed. Hold is met at every
+corner (SS +4.03, TT +5.07, FF +1.98 ps), setup at TT (+113.6 ps) and FF (+181.0 ps). The IR drop
+is 2.65% on VDD and 2.44% on VSS, the workload's total power 76.85 mW (51.12 mW of it in the
+macros, an estimate). drc, routing, lvs, equiv, rtl, gatesim, power, macros and mutants pass.
+
+The one setup miss is new. ``_149103_`` is a unit gate whose enable comes from ``l2_rvalid``, and
+with its padding below it, its clock arrives earlier and the enable path has that much less time.
+The slew misses are all on the parameter cache queue's ``slots`` inputs, which the global route's
+estimate with its 20% margin did not show.
+
+Own measurements
+----------------
+
+.. code-block:: text
+
+   CLOCK GATING PASS: 99.45 % of 13291 flops behind clock gates
+   VT SHARE PASS: SLVT 0.42 % of 89438 cells (target at most 32 %)
+   UTILIZATION PASS: 62.67 % of a 245.54 x 153.36 um core
+   FOURSTATE PASS
+   SCAN SHIFT PASS: 8 chains, 13291 flops
+   POWER PASS
+   CLOCK TREE FAIL: 3 corners
+   FLAT TIMING FAIL: 6 mode and corner sessions
+   HIT LATENCY PASS: 24 cycles over 9 idle hits in FP32 and FP16 (limit 28)
+   views_check: FF: l2_rready max arrival 386.9 ps in the model, 392.4 ps flat
+   VIEWS CHECK FAIL
+
+Flat timing fails on the same ``l2_rvalid`` path (-4.8 ps at SS). The clock tree reads a mean
+insertion of 436.2 ps and a skew of 151.3 ps at SS (route-11: 445.8 and 150.8 ps), with the port
+registers at most 45.0 ps (SS), 38.5 ps (TT) and 37.4 ps (FF) from the mean and the slowest clock
+edge 39.0 ps at SS.
+
+Power at three loads (``make handoff-power``, extracted wires), standard cells:
+
+.. code-block:: text
+
+   load                         SS cells  SS macros   TT cells  TT macros
+   idle                           2.8815    11.7912     1.4943    11.7912
+   partial                        8.6037    14.2966     8.9287    14.2966
+   full, paced                   22.0130    21.8695    25.5249    21.8695
+
+   ratio                  SS       TT    limit
+   idle / full         0.131    0.059     0.15
+   partial / full      0.391    0.350     0.40
+
+Both ratios gained about a point on route-11's (0.141 and 0.398). By unit at SS, in mW:
+
+.. code-block:: text
+
+   unit                          idle   partial      full    excess  idle leak
+   parameter cache             0.3758    0.6395    1.3687    0.0920     0.3575
+   anchor                      0.2354    0.5643    1.5354   -0.0499     0.2354
+   lane 0                      0.1877    0.8521    2.3503   -0.0880     0.1857
+   writer and read port        0.0928    0.4905    1.6286   -0.1609     0.0867
+   clock tree                  1.2384    3.1614    7.7776    0.0504     0.3041
+
+   block (dynamic power only)            idle  partial     full
+   g_lane[0].u_lane.u_multiply         0.0000   0.2786   1.2177
+   g_lane[0].u_lane.u_reciprocal       0.0000   0.2117   0.2296
+   g_lane[0].u_lane.u_v_accumulator    0.0000   0.0463   0.2003
+
+At idle the lanes and the anchor draw their leakage alone (lane 0: 0.1877 mW against 0.1857 mW of
+leakage), and the multipliers, the reciprocal and the accumulators have no dynamic power, so the
+operand registers hold their arrays still. At partial load, with one pixel in four covered, the
+multipliers take 23% of their full-load dynamic power. The clock tree's excess over 40% of full
+load fell from 0.2107 mW (route-11) to 0.0504 mW with the padding below the gates.

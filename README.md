@@ -8,46 +8,43 @@ as FP16 or FP32 into double-buffered shader input buffers that a shader core rea
 valid/ready. It is one flat block on ASAP7 at 1.0 GHz with eight SRAM macros, full scan and three
 levels of clock gating.
 
-![routed block](runs/route-11.png)
+![routed block](runs/route-12.png)
 
-The block is **not signed off**. Its best block is that of run route-11 (`runs/route-11.rst`):
-`make signoff JOBS=8` in a checkout of f50e27a with an empty build folder, the whole flow from
-synthesis to GDS, views and the full `signoff` run (signoff 1.6d). It passes 27 checks, among
-them slack (setup +3.34 ps at SS, hold met at every corner in both modes, +1.46 ps at FF),
-electrical, routing, drc, lvs, ir (VDD 2.63%), gatesim, equiv, rtl, power, macros and mutants, and
-every own measurement but the clock tree's insertion and skew. Two clock misses stand in
-`signoff/pending`: three of the parameter cache reader's port registers at TT (54.6 ps) and FF
-(62.9 ps) from the registers' mean, against 50 ps, and the clock slew at TT on two register clock
-pins (77.8 ps, against 60), where the tree stage left a leaf buffer midway between two registers
-74 um apart. The ECO of `make eco` gives both a buffer of their own; on route-11's block its
-incremental route stopped with DRT-1231 on untouched scan pins in each of three tries, so no
-block of it was routed. The macros have a typical Liberty view only, so every timing and power
-figure that includes them is an estimate.
+The block is **not signed off**. Its closing run is route-12 (`runs/route-12.rst`): `make signoff
+JOBS=8` in a clean checkout of e1cf5c0 with an empty build folder, from synthesis to GDS, views and
+the full `signoff` run (signoff 1.6d). Its block passes 25 checks, among them clocks (every port
+register within 50 ps of the mean and no clock pin over 60 ps of slew, at every corner), hold at
+every corner, routing, drc, lvs, ir (VDD 2.65%), gatesim, equiv, rtl, power, macros and mutants.
+It misses setup at SS by 3.69 ps on one path (`l2_rvalid` to a unit clock gate's enable) and the
+slew limit on 15 pins of the parameter cache's queue (up to 343.5 ps against 320), and the own
+flat-timing and views checks follow from the same path. These stand in `signoff/pending` with
+their causes. The macros have a typical Liberty view only, so every timing and power figure that
+includes them is an estimate.
 
 ## Targets and results
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack at least 0 | +3.34 ps (TT +130.0, FF +187.6) | full `signoff`, run route-11 |
-| hold at SS, TT, FF | slack at least 0 | +8.59, +6.17, +1.46 ps, both modes | full `signoff`, run route-11 |
-| slew | 320 ps (Liberty) | no pin over (worst 319.6 ps at SS) | full `signoff`, run route-11 |
-| routing, DRC, LVS | clean | 0 router violations, DRC deck and LVS pass | full `signoff`, run route-11 |
-| die area, fixed at RTL freeze | 39,390 to 39,400 um2 | 39,397.6 um2 (249.858 x 157.68 um) | full `signoff`, run route-11 |
-| cycles per tile, four full tiles, eight FP32 varyings | at most 2,600 | 2,493.8 | bench `workload`, full `signoff`, run route-11 |
-| cycles per tile, eight vertical strips | at most 2,600 | 2,272.2 | bench `strips`, full `signoff`, run route-11 |
-| hit latency, run formed to first shader-buffer write | at most 28 cycles | 24, FP32 and FP16 | `make hit-latency`, run route-11 |
-| flops behind clock gates | at least 92% | 99.45% | `make clock-gating`, run route-11 |
-| SLVT share of cells | at most 32% | 0.44% | `make vt-share`, run route-11 |
-| starting utilization | 56% | 56% at the floorplan, 62.65% routed | `make utilization`, run route-11 |
-| idle standard-cell power, at SS | at most 15% of full | 14.1% at SS (3.129 mW), 7.0% at TT | `make final-measure`, run route-11 (extracted wires) |
-| partial-load standard-cell power, at SS | at most 40% of full | 39.8% at SS (8.822 mW), 35.8% at TT | `make final-measure`, run route-11 (extracted wires) |
-| total power, workload | | 77.05 mW, 51.12 mW of it in the macros (estimate) | full `signoff`, run route-11 |
-| static IR drop per rail | at most 3% | VDD 2.63%, VSS 2.38% | full `signoff`, run route-11 |
-| clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | SS 42.4 ps, TT 54.6 ps, FF 62.9 ps (missed on 3 of 696); clock slew 77.8 ps on 2 pins (missed) | full `signoff`, run route-11 |
-| clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 445.8 ps, 150.8 ps (missed) | `make clock-tree`, run route-11 |
-| flat timing of the one level, every mode and corner | slack at least 0 | setup +3.3 ps at SS, hold +1.5 ps at FF | `make flat-timing`, run route-11 |
-| hand-off views read back, port timing against flat | within 5 ps | SS 3.35, TT 3.75, FF 4.26 ps at l2_rready; pins, sides, layers and supplies as planned | `make views-check`, run route-11 |
-| final netlist against the RTL | matches | every register proved | `signoff` (rtl), run route-11 |
+| core clock, setup at SS | 1.0 GHz, slack at least 0 | -3.69 ps on one endpoint (missed; TT +113.6, FF +181.0) | full `signoff`, run route-12 |
+| hold at SS, TT, FF | slack at least 0 | +4.03, +5.07, +1.98 ps, both modes | full `signoff`, run route-12 |
+| slew | 320 ps (Liberty) | 15 pins over, worst 343.5 ps at SS (missed) | full `signoff`, run route-12 |
+| routing, DRC, LVS | clean | 0 router violations, DRC deck and LVS pass | full `signoff`, run route-12 |
+| die area, fixed at RTL freeze | 39,390 to 39,400 um2 | 39,397.6 um2 (249.858 x 157.68 um) | full `signoff`, run route-12 |
+| cycles per tile, four full tiles, eight FP32 varyings | at most 2,600 | 2,493.8 | bench `workload`, full `signoff`, run route-12 |
+| cycles per tile, eight vertical strips | at most 2,600 | 2,272.2 | bench `strips`, full `signoff`, run route-12 |
+| hit latency, run formed to first shader-buffer write | at most 28 cycles | 24, FP32 and FP16 | `make hit-latency`, run route-12 |
+| flops behind clock gates | at least 92% | 99.45% | `make clock-gating`, run route-12 |
+| SLVT share of cells | at most 32% | 0.42% | `make vt-share`, run route-12 |
+| starting utilization | 56% | 56% at the floorplan, 62.67% routed | `make utilization`, run route-12 |
+| idle standard-cell power, at SS | at most 15% of full | 13.1% at SS (2.882 mW), 5.9% at TT | `make final-measure`, run route-12 (extracted wires) |
+| partial-load standard-cell power, at SS | at most 40% of full | 39.1% at SS (8.604 mW), 35.0% at TT | `make final-measure`, run route-12 (extracted wires) |
+| total power, workload | | 76.85 mW, 51.12 mW of it in the macros (estimate) | full `signoff`, run route-12 |
+| static IR drop per rail | at most 3% | VDD 2.65%, VSS 2.44% | full `signoff`, run route-12 |
+| clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | every port register within 50 ps at every corner, no clock pin over 60 ps (own measure: 45.0, 38.5, 37.4 ps; slew 28.6 ps at TT) | full `signoff` and `make clock-tree`, run route-12 |
+| clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 436.2 ps, 151.3 ps (missed) | `make clock-tree`, run route-12 |
+| flat timing of the one level, every mode and corner | slack at least 0 | setup -4.8 ps at SS on the `l2_rvalid` path (missed) | `make flat-timing`, run route-12 |
+| hand-off views read back, port timing against flat | within 5 ps | SS 4.4, TT 4.9, FF 5.5 ps at l2_rready (FF missed) | `make views-check`, run route-12 |
+| final netlist against the RTL | matches | every register proved | `signoff` (rtl), run route-12 |
 | reciprocal monotonic, within one ulp | | yes, 0.52 ulp worst | `make model-check` |
 | bench mutants caught | 85% of all, 70% of control | 96.7%, 95% (two survivors, argued in runs/bench-3.rst) | `signoff --only ...,mutants`, run bench-4 |
 | line and branch coverage | 90% | 100%, 100% | `signoff --only ...,coverage`, run bench-4 |
@@ -71,7 +68,7 @@ holds the placed block to the floorplan and scan targets, and runs `signoff --ea
 | `make signoff` | every result from the checkout: the flow to GDS, the hand-off views, the full `signoff` run and the project's own measurements on the final block |
 | `make final-measure` | the own measurements and the views' read-back on the final block, as `make signoff` runs them after the `signoff` run |
 | `make swap` | the ECO by Vt swaps alone on the routed block, which keeps its wires |
-| `make eco` | the ECO with buffers on the swap stage's block: a buffer of its own for the longest clock wire of each port register over 30 ps late (`ECO_MODE=clock`), slew, setup and hold repair (`repair`), or both (the default), then one incremental route and the extraction |
+| `make eco` | the ECO with buffers on the swap stage's block: a buffer of its own for the longest clock wire of each port register over 30 ps late (`ECO_MODE=clock`), slew, setup and hold repair (`repair`), or both (the default), then one incremental route, in which every kept wire that ends on a pin out of reach of its access points is routed again, and the extraction |
 | `make trim` | the Vt swaps again, on the ECO's block and its extracted wires, or another routed stage's (`TRIM_FROM`) |
 | `FINISH_FROM=trim`, `eco`, `swap` or `route` | on `make finish` and what follows it: which stage's block is finished |
 | `make bench` | the testbench's runs in Verilator, outside signoff |
@@ -88,8 +85,8 @@ cell), the netlist, SPEF and SDC.
 The tools are those of the machine: `signoff` (the sign-off command this project is held to, and
 the only judge of sign-off), Yosys with `read_slang`, OpenROAD, KLayout's Python module
 (`$PYTHON_EXE`), Verilator, Icarus Verilog, Python 3 with NumPy, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. `make signoff` took about three hours on 15 cores in run route-11, 85 minutes of
-them in detailed routing, and up to 37 GB of memory; on a busier machine (route-6) it took seven.
+OpenROAD-flow-scripts under `$FLOW_HOME`. `make signoff` took 3 hours 41 minutes on 15 cores in run route-12, 91 minutes
+of them in detailed routing, and up to 37 GB of memory; on a busier machine (route-6) it took seven.
 
 ## Layout of the repository
 
