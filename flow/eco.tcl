@@ -261,11 +261,13 @@ if {[llength $changed] == 0 && [dict size $touched] == 0} {
   file copy -force $build/$from/drc.rpt $build/$stage/drc.rpt
 } else {
   # Kept wires that end on a pin out of reach of the pin's access points, as
-  # the router computes them again here, go too. In runs route-9 to route-11
-  # the ECO's route stopped with DRT-1231 in its third pass on four such pins
-  # of untouched nets (flow/access_check.tcl).
+  # the detailed route stored them, go too. In runs route-9 to route-11 the
+  # ECO's route stopped with DRT-1231 in its third pass on four such pins of
+  # untouched nets (flow/access_check.tcl). The check runs before the router's
+  # pin access: run after a pin_access of this session, it read no miss at
+  # u_anchor.u_v_channel.e1_offset[10]/SI, whose wire ends on a gcell line
+  # 15 nm from its access points, and route-12's ECO stopped there.
   source flow/access_check.tcl
-  pin_access
   set access_nets [wire_access_nets]
   set access_destroyed 0
   foreach name $access_nets {
