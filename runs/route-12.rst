@@ -167,3 +167,58 @@ leakage), and the multipliers, the reciprocal and the accumulators have no dynam
 operand registers hold their arrays still. At partial load, with one pixel in four covered, the
 multipliers take 23% of their full-load dynamic power. The clock tree's excess over 40% of full
 load fell from 0.2107 mW (route-11) to 0.0504 mW with the padding below the gates.
+
+ECO and DRT-1231
+----------------
+
+We looked for the cause of the ECO's DRT-1231 on route-11's blocks first. The detailed router
+raises it when a worker's net holds a pin, through a kept wire that ends on the pin inside the
+worker's box, and none of the pin's access points lies in that box. On route-11's routed and swap
+databases, the four pins of its failed tries all had a wire that ended exactly on a gcell line,
+with a stub of 3 to 27 nm across it to the access point:
+
+.. code-block:: text
+
+   pin                                            wire end (M2)       gcell line    access points
+   u_writer.side_fp16[6]/D                        156750, 101637      x = 275 * 570  x 156753 to 156843
+   g_lane[3].u_lane.u_multiply.pair_1[91]/SI      224580, 125937      x = 394 * 570  x 224505 to 224577
+   u_anchor.u_v_channel.e1_offset[10]/SI          49020, 19323        x = 86 * 570   x 48933 to 49005
+   g_lane[2].u_lane.w_store[92]/SE                160740, 60525       x = 282 * 570  x up to 160731
+
+The wires were the same before and after the swap stage, and so were the four flops' masters,
+places and access-point classes, and every cell within 3 um and one row of them. A Vt swap, a
+neighbouring cell and a moved filler or tap are therefore not the cause. The wires were left so
+by the detailed route, and an ECO route whose worker edge falls on that line in a later pass
+stops. ``flow/access_check.tcl`` finds such ends: each kept wire end on a pin that some gcell line
+can cut off from all of the pin's access points. On route-11's swap database it reads six misses
+on the four flops (the four pins, and ``pair_1[91]``'s clock pin), and none once their five nets'
+wires are removed. It reads the whole block in about 13 minutes.
+
+The ECO removes those nets' wires too, in place of the nets of the changed cells' neighbours,
+which an earlier run had added on a guess. Its first try on route-12's swap block:
+
+.. code-block:: text
+
+   eco: 696 port registers, register clock mean by corner SS 436.2, TT 323.5, FF 261.5 ps, 23 over 30 ps late
+   eco: eco_clkbuf_0 (BUFx12f_ASAP7_75t_SL) at 113.508 148.878 drives clkbuf_leaf_47_u_param_cache.gated_clock_regs_1/A
+   eco: eco_clkbuf_1 (BUFx12f_ASAP7_75t_SL) at 100.807 148.662 drives clkbuf_4_0__f__077998__1/A, ...
+   [INFO RSZ-0038] Inserted 4 buffers in 4 nets.
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 34 hold buffers.
+   eco: 41 new or resized cells
+   eco: 72 nets touched, 32 wires removed
+   access: 12390 wire ends on pins out of reach of their access points, on 4372 nets
+   eco: 4372 more wires removed for pin access
+   [INFO DRT-0199]   Number of violations = 14082.
+   [INFO DRT-0199]   Number of violations = 2569.
+   [ERROR DRT-1231] Pin u_anchor.u_v_channel.e1_offset\[10\]$_DFF_P_/SI does not have access point
+
+It stopped in its third pass, on one of route-11's four pins, after 70 minutes of routing at
+42.7 GB. That try ran the check after a ``pin_access`` of its own session, as the router's access
+points would be. On route-12's swap database the check reads the miss at that pin on the access
+points that the detailed route stored (wire end at 49020, access points up to 49005), and no miss
+after a ``pin_access``, so the check missed it in that order. It now runs before any pin access
+(commit ``8c54689``). A second try with that order started on the same block at the end of this
+session; its result is not in this record.
+
+Not done in this run: a routed ECO block, and so no ``signoff`` of one, and no release.

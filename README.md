@@ -18,8 +18,13 @@ every corner, routing, drc, lvs, ir (VDD 2.65%), gatesim, equiv, rtl, power, mac
 It misses setup at SS by 3.69 ps on one path (`l2_rvalid` to a unit clock gate's enable) and the
 slew limit on 15 pins of the parameter cache's queue (up to 343.5 ps against 320), and the own
 flat-timing and views checks follow from the same path. These stand in `signoff/pending` with
-their causes. The macros have a typical Liberty view only, so every timing and power figure that
-includes them is an estimate.
+their causes. The ECO of `make eco`, which repairs both, stopped in its incremental route on
+route-12's block with DRT-1231 (a pin without an access point). The detailed router leaves wires
+that end on a pin exactly on a gcell line, a few nanometres short of its access points, and trips
+over them in a later pass. That is the router's limit, so it stands in `signoff/pending` as a
+`tool:` row, and `flow/access_check.tcl`, which finds such wires for the ECO to route again, stands
+in for it. No ECO block has been routed with that check in its present order. The macros have a
+typical Liberty view only, so every timing and power figure that includes them is an estimate.
 
 ## Targets and results
 
