@@ -3,7 +3,7 @@ Varying iterator integration notes
 
 The varying iterator (``vit``) is delivered as one flat hard block on ASAP7, with one clock at
 1.0 GHz, eight SRAM macros inside, full scan and a single supply pair. The figures below come from
-run route-2 (the whole flow to GDS of the RTL of commit ``0ca1fba``) or runs route-5, route-7 and route-11 (the
+run route-2 (the whole flow to GDS of the RTL of commit ``0ca1fba``) or runs route-5, route-7, route-11 and route-12 (the
 frozen RTL with its fix, commit ``dfc4f0a``, routed and repaired by Vt swaps), as each row says, and
 they will change with the closing run. The block is not signed off, and the open items are listed
 at the end.
@@ -100,10 +100,10 @@ layers.
 The specification allows a static drop of at most 3% of the supply on each rail, and since the
 drops of the levels add, the block takes that 3% of the chip's budget, counted from its M9 pins.
 The chip grid must therefore keep its own drop up to those pins within the chip's budget less 3%.
-Sign-off's IR analysis of run route-11 measured 2.63% (18.4 mV) on VDD and 2.38% on VSS, worst
-at a clock buffer of the tag walker's gated tree near (71.4, 71.0) um, with each 256x128 macro
+Sign-off's IR analysis of run route-12 measured 2.65% (18.5 mV) on VDD and 2.44% on VSS, worst
+at a delay buffer of the root tree near (71.4, 74.5) um, with each 256x128 macro
 drawing 4.0 mW and each 256x64 2.5 mW (route-2: 2.86% on VSS; route-5, on an earlier M8 pitch,
-4.70%). The same run gave 77.05 mW for the workload at TT (51.12 mW of it in the macros, from
+4.70%). The same run gave 76.85 mW for the workload at TT (51.12 mW of it in the macros, from
 their typical view), about 110 mA at 0.7 V.
 
 Clock
@@ -124,16 +124,16 @@ every corner.
      - macros (mean)
      - source
    * - SS
-     - 381.9 to 532.7 ps (445.8 ps)
-     - 387.4 ps
-     - ``make clock-tree`` on the final block of run route-11 (``make signoff``), extracted wires
+     - 390.6 to 541.9 ps (436.2 ps)
+     - 363.3 ps
+     - ``make clock-tree`` on the final block of run route-12 (``make signoff``), extracted wires
    * - TT
-     - 280.9 to 404.1 ps (329.9 ps)
-     - 288.3 ps
+     - 286.9 to 423.1 ps (323.5 ps)
+     - 268.8 ps
      - the same
    * - FF
-     - 225.9 to 341.2 ps (266.1 ps)
-     - 234.0 ps
+     - 230.3 to 357.8 ps (261.5 ps)
+     - 217.0 ps
      - the same
 
 The port budgets below count from the mean arrival at the registers, so a chip tree that balances
@@ -226,30 +226,31 @@ of the typical view.
 Open items
 ----------
 
-The following stand in ``signoff/pending``, with the figures of run route-11 (``make signoff`` of
-commit ``f50e27a``), whose sign-off run fails on the first two alone.
+The following stand in ``signoff/pending``, with the figures of run route-12 (``make signoff`` of
+commit ``e1cf5c0``), whose sign-off run fails on the first two.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
    * - item
-     - figure (run route-11)
-   * - port registers from the mean
-     - TT 54.6 ps and FF 62.9 ps on 3 of 696 (``u_param_cache.u_reader.count``), against 50 ps;
-       SS 42.4 ps
-   * - clock slew
-     - 77.8 ps at TT on 2 register clock pins, against 60 ps
+     - figure (run route-12)
+   * - setup at SS
+     - -3.69 ps on one endpoint, ``l2_rvalid`` to a unit clock gate's enable
+   * - slew
+     - 15 pins of the parameter cache's queue over 320 ps, worst 343.5 ps at SS
+   * - views check
+     - ``l2_rready`` at FF, 5.5 ps between the timing model and flat timing, against 5 ps
    * - clock tree
-     - register insertion 445.8 ps and skew 150.8 ps at SS, against the plan's 350 ps and 50 ps
+     - register insertion 436.2 ps and skew 151.3 ps at SS, against the plan's 350 ps and 50 ps
 
 These are open for integration as well:
 
-- The block's timing models, SPEF and hand-off power come from route-11's block; the reader's
-  three port registers stand up to 12.9 ps further from the mean than the port budgets allow
-  for at FF.
-- The clock tree misses the plan's targets of 350 ps insertion and 50 ps skew at SS (445.8 ps and
-  150.8 ps on route-11's routed block), so the chip's tree balances to a later and wider pin than
+- The block's timing models, SPEF and hand-off power come from route-12's closing block, before
+  the ECO that would repair the setup and slew misses.
+- ``l2_rvalid`` has 3.69 ps less than its input budget allows at SS on that block.
+- The clock tree misses the plan's targets of 350 ps insertion and 50 ps skew at SS (436.2 ps and
+  151.3 ps on route-12's routed block), so the chip's tree balances to a later and wider pin than
   planned.
 - Hold at the block's outputs is optimistic on the timing models, as described under hand-off
   views.
