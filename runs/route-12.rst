@@ -218,7 +218,19 @@ It stopped in its third pass, on one of route-11's four pins, after 70 minutes o
 points would be. On route-12's swap database the check reads the miss at that pin on the access
 points that the detailed route stored (wire end at 49020, access points up to 49005), and no miss
 after a ``pin_access``, so the check missed it in that order. It now runs before any pin access
-(commit ``8c54689``). A second try with that order started on the same block at the end of this
-session; its result is not in this record.
+(commit ``8c54689``). A second try with that order, on the same block, read 3,299 such ends on
+1,463 nets on the stored access points, ``e1_offset[10]/SI`` among them, and routed them again:
+
+.. code-block:: text
+
+   access: 3299 wire ends on pins out of reach of their access points, on 1463 nets
+   eco: 1463 more wires removed for pin access
+   [INFO DRT-0199]   Number of violations = 8210.
+   [INFO DRT-0199]   Number of violations = 2371.
+   [INFO DRT-0199]   Number of violations = 2248.
+   [INFO DRT-0195] Start 3rd optimization iteration.
+
+It passed the third pass, where every earlier ECO route on this placement had stopped, without
+DRT-1231. The session ended during its fourth pass, so its end is not in this record.
 
 Not done in this run: a routed ECO block, and so no ``signoff`` of one, and no release.

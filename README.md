@@ -23,7 +23,8 @@ route-12's block with DRT-1231 (a pin without an access point). The detailed rou
 that end on a pin exactly on a gcell line, a few nanometres short of its access points, and trips
 over them in a later pass. That is the router's limit, so it stands in `signoff/pending` as a
 `tool:` row, and `flow/access_check.tcl`, which finds such wires for the ECO to route again, stands
-in for it. No ECO block has been routed with that check in its present order. The macros have a
+in for it. With the check in its present order, a second ECO try passed the pass where the
+earlier ones stopped, but did not finish within its session, so no ECO block is routed yet. The macros have a
 typical Liberty view only, so every timing and power figure that includes them is an estimate.
 
 ## Targets and results
