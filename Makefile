@@ -77,7 +77,7 @@ $(BUILD)/place/timing.rpt: $(BUILD)/place/report.sha
 place: $(BUILD)/place/timing.rpt
 
 # clock tree, with repair at both corners once the tree is built
-cts_inputs := flow/config.tcl flow/cts.tcl flow/gate_padding.tcl constraints/func.sdc $(BUILD)/place/vit.odb
+cts_inputs := flow/config.tcl flow/cts.tcl flow/gate_padding.tcl flow/gate_clones.tcl constraints/func.sdc $(BUILD)/place/vit.odb
 
 $(BUILD)/cts/inputs.sha: $(cts_inputs) FORCE
 	$(record_inputs)
@@ -89,7 +89,7 @@ cts: $(BUILD)/cts/vit.odb
 
 # global route, with the late port registers' clock branches buffered and
 # repair on its parasitics
-groute_inputs := flow/config.tcl flow/groute.tcl flow/clock_branches.tcl flow/clock_slew.tcl constraints/func.sdc $(BUILD)/cts/vit.odb
+groute_inputs := flow/config.tcl flow/groute.tcl flow/gate_clones.tcl flow/clock_branches.tcl flow/clock_slew.tcl constraints/func.sdc $(BUILD)/cts/vit.odb
 
 $(BUILD)/groute/inputs.sha: $(groute_inputs) FORCE
 	$(record_inputs)
@@ -316,6 +316,17 @@ ir-estimate: $(BUILD)/$(IR_STAGE)/vit.odb
 	  IR_OUT=$(BUILD)/ir_$(IR_STAGE) IR_SPEF=$(IR_SPEF) $(OPENROAD) -no_init -no_splash -threads 4 -exit \
 	  -log $(BUILD)/ir_$(IR_STAGE)/ir.log scripts/ir_estimate.tcl
 	grep -E "^Net|Percentage drop|Worstcase IR drop" $(BUILD)/ir_$(IR_STAGE)/ir.log
+
+# every clock gate with its clock pin against its registers, its enable's
+# start points and slack, on a stage's block with the stage's own wires
+# (its SPEF where it has one, else the placement estimate)
+GATES_STAGE ?= groute
+.PHONY: gate-enables
+gate-enables:
+	mkdir -p $(BUILD)/gates
+	GATES_DB=$(BUILD)/$(GATES_STAGE)/vit.odb GATES_SPEF=$(wildcard $(BUILD)/$(GATES_STAGE)/vit.spef) \
+	  GATES_OUT=$(BUILD)/gates/$(GATES_STAGE).txt $(OPENROAD) -no_init -no_splash -threads 4 -exit \
+	  -log $(BUILD)/gates/$(GATES_STAGE).log scripts/gate_enables.tcl
 
 # the hand-off views read back as chip integration reads them
 VIEWS_CHECK_OUT ?= $(BUILD)/views_check

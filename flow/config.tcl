@@ -167,6 +167,28 @@ set cap_margin 10
 # on the extracted wires, up to 344.5 ps after the Vt-swap ECO, so the
 # router's detours add about a fifth to an edge.
 set groute_slew_margin 20
+# The parameter cache queue's nets are repaired once more with a margin of
+# their own. Their routed wires exceed the estimate by more than the rest:
+# on run route-11's block the nets of the worst path, from the queue to the
+# slot table, carried 18 to 33% more capacitance extracted than on the
+# global route's estimate (run record estimates-11), where the block as a
+# whole carried 15% less; and all 15 slew misses of run route-12 (up to
+# 343.5 ps at SS) were on the D pins of the queue's slots registers, which the
+# estimate with its 20% margin had read below 256 ps. A wire-dominated edge
+# grows with the wire's resistance times its capacitance, so 33% more of
+# both gives 1.33 x 1.33 = 1.77 times the slew; the margin is 1 - 1/1.77,
+# about 44%, set to 45%.
+set slew_class_pattern u_param_cache.u_queue.*
+set slew_class_margin 45
+
+# Setup margin added, in the flow's repair at the tree and global-route
+# stages, to the enables of clock gates fed from an input port (ps). The
+# stages' own setup margins are hundredths of a picosecond (above), so this
+# is the whole margin of those paths. Run route-12 lost 58.9 ps on its worst
+# path between the last global-route round (+0.15 ps) and the extraction
+# (-58.72 ps), and its one sign-off miss was such an enable (l2_rvalid,
+# -3.69 ps after the swap stage): 60 ps covers that loss.
+set port_gate_margin 60.0
 
 # Port registers are aimed at 30 ps of the registers' mean clock arrival at
 # every corner, where sign-off allows 50 ps; the aim keeps 20 ps for the

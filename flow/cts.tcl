@@ -130,6 +130,15 @@ puts "cts: $moved leaf buffers moved to their registers, $split leaves split in 
 # delay padding below the unit gates (flow/gate_padding.tcl)
 source flow/gate_padding.tcl
 move_padding_below_gates
+
+# gates enabled from an input port move down their subtree
+# (flow/gate_clones.tcl); the stand-ins are the buffers that may take a
+# moved gate's place
+source flow/gate_clones.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+move_port_gates_down {scan_en} {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 global_connect
 detailed_placement
 
@@ -488,6 +497,9 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+# the enables of port-fed gates are repaired with more margin
+# (flow/gate_clones.tcl, flow/config.tcl)
+puts "cts: [port_gate_margin {scan_en} $port_gate_margin] port-fed gates repaired with $port_gate_margin ps more setup margin"
 
 # Timing repair may take SLVT from here on.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -509,6 +521,8 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+# the stage's figures without the repair margin
+port_gate_margin {scan_en} 0
 estimate_parasitics -placement
 report_tns
 report_wns

@@ -1,5 +1,6 @@
 # Global route, with repair on its parasitics
 source flow/config.tcl
+source flow/gate_clones.tcl
 read_db $build/cts/$design.odb
 read_corner_libraries {SS TT FF}
 prepare_design
@@ -35,6 +36,9 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
+# the enables of port-fed gates are repaired with more margin
+# (flow/gate_clones.tcl, flow/config.tcl), in every round
+puts "groute: [port_gate_margin {scan_en} $port_gate_margin] port-fed gates repaired with $port_gate_margin ps more setup margin"
 
 # Repair on global-route parasitics, legalised and rerouted incrementally.
 # In run route-3 one round ended at +0.88 ps with its margin, and the
@@ -43,6 +47,25 @@ report_worst_slack -min
 # +0.03 to -34.9 ps, round 2: +0.03 to -17.3 ps), and the second reroute's
 # -17.3 ps matched the extracted -18.1 ps, so a third round repairs on it.
 set block [ord::get_db_block]
+
+# signal nets with a load on an instance whose name matches the pattern
+proc class_slew_nets {pattern} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match $pattern [[$iterm getInst] getName]]} {
+        set sta_net [get_nets -quiet [$net getName]]
+        if {$sta_net eq ""} {
+          error "net [$net getName] is not found in the timing graph"
+        }
+        dict set nets [get_full_name $sta_net] 1
+        break
+      }
+    }
+  }
+  return $nets
+}
 source flow/clock_branches.tcl
 set register_pins [all_registers -edge_triggered -clock_pins]
 set port_pins [port_register_clock_pins $register_pins]
@@ -73,9 +96,20 @@ foreach round {1 2 3} {
     read_sdc constraints/func.sdc
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
+    port_gate_margin {scan_en} $port_gate_margin
   }
   set cells_before [llength [$block getInsts]]
   repair_design -slew_margin $groute_slew_margin -cap_margin $cap_margin
+  # the parameter cache queue's nets once more, with their own slew margin
+  # (flow/config.tcl): every other net is held while repair_design runs
+  set others [get_nets -quiet *]
+  set class_nets [class_slew_nets $slew_class_pattern]
+  set held [lmap net $others {expr {[dict exists $class_nets [get_full_name $net]] ? [continue] : $net}}]
+  set_dont_touch $held
+  set cells_class [llength [$block getInsts]]
+  repair_design -slew_margin $slew_class_margin -cap_margin $cap_margin
+  unset_dont_touch $held
+  puts "groute round $round: [dict size $class_nets] nets with a load on $slew_class_pattern repaired at $slew_class_margin% slew margin, [expr {[llength [$block getInsts]] - $cells_class}] cells"
   set cells_design [llength [$block getInsts]]
   repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
   set cells_setup [llength [$block getInsts]]
@@ -99,10 +133,13 @@ foreach round {1 2 3} {
   read_sdc constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
-  puts "groute round $round: after the reroute, [clock format [clock seconds] -format %H:%M:%S]"
+  port_gate_margin {scan_en} $port_gate_margin
+  puts "groute round $round: after the reroute, [clock format [clock seconds] -format %H:%M:%S] (port-fed gate enables with $port_gate_margin ps more margin)"
   report_worst_slack -max
   report_worst_slack -min
 }
+# the stage's figures without the repair margin
+port_gate_margin {scan_en} 0
 report_tns
 report_wns
 report_worst_slack -max
