@@ -70,6 +70,21 @@ source flow/clock_branches.tcl
 set register_pins [all_registers -edge_triggered -clock_pins]
 set port_pins [port_register_clock_pins $register_pins]
 source flow/clock_slew.tcl
+# clock buffers placed in the database: legalised, routed, their wires
+# estimated and the constraints read again on them, inside the round's
+# incremental route
+proc route_clock_edits {} {
+  global build port_gate_margin
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  read_sdc constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  port_gate_margin {scan_en} $port_gate_margin
+  global_route -start_incremental
+}
+
 foreach round {1 2 3} {
   global_route -start_incremental
   # Late port registers' clock branches get buffers of their own here,
@@ -85,18 +100,20 @@ foreach round {1 2 3} {
   # after the mean at SS and the last one 68 ps (the extraction 85 ps), since
   # the reroutes after repair lengthen the clock nets, so a check on the
   # first route alone found nothing.
+  #
+  # The new clock nets are routed, and the wires estimated again, before any
+  # timing is asked of them: on route-12's placement (run trial-13) the
+  # first clock buffer of this step, in round 2, stopped the stage with
+  # EST-0104 (inconsistent parasitics state) at the next read of the
+  # constraints.
   set late_pins [late_port_registers $port_pins $port_aim "groute round $round"]
-  set clock_edits 0
   if {[llength $late_pins]} {
-    incr clock_edits [isolate_clock_branches $late_pins $eco_clock_wire_min $eco_clock_buffer \
-      groute$round]
+    if {[isolate_clock_branches $late_pins $eco_clock_wire_min $eco_clock_buffer groute$round]} {
+      route_clock_edits
+    }
   }
-  incr clock_edits [buffer_slow_clock_pins $groute_clock_slew_max $clock_slew_buffer groute$round]
-  if {$clock_edits} {
-    read_sdc constraints/func.sdc
-    unset_case_analysis [get_ports scan_en]
-    set_false_path -setup -from [get_ports scan_en]
-    port_gate_margin {scan_en} $port_gate_margin
+  if {[buffer_slow_clock_pins $groute_clock_slew_max $clock_slew_buffer groute$round]} {
+    route_clock_edits
   }
   set cells_before [llength [$block getInsts]]
   repair_design -slew_margin $groute_slew_margin -cap_margin $cap_margin
