@@ -70,19 +70,18 @@ source flow/clock_branches.tcl
 set register_pins [all_registers -edge_triggered -clock_pins]
 set port_pins [port_register_clock_pins $register_pins]
 source flow/clock_slew.tcl
-# clock buffers placed in the database: legalised, routed, their wires
-# estimated and the constraints read again on them, inside the round's
-# incremental route
+# clock buffers placed in the database: legalised, their wires estimated and
+# the constraints read again on them, inside the round's incremental route,
+# as the round's repair does with its own cells. Ending the incremental route
+# here stopped route-13's first try with EST-0104 after a clock-slew buffer.
 proc route_clock_edits {} {
-  global build port_gate_margin
+  global port_gate_margin
   detailed_placement
-  global_route -end_incremental
   estimate_parasitics -global_routing
   read_sdc constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   port_gate_margin {scan_en} $port_gate_margin
-  global_route -start_incremental
 }
 
 foreach round {1 2 3} {
@@ -101,7 +100,7 @@ foreach round {1 2 3} {
   # the reroutes after repair lengthen the clock nets, so a check on the
   # first route alone found nothing.
   #
-  # The new clock nets are routed, and the wires estimated again, before any
+  # The new clock nets are legalised and their wires estimated before any
   # timing is asked of them: on route-12's placement (run trial-13) the
   # first clock buffer of this step, in round 2, stopped the stage with
   # EST-0104 (inconsistent parasitics state) at the next read of the
