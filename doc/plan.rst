@@ -551,6 +551,14 @@ pin and its clock input. Besides the builder itself, the stage takes these steps
   buffers, it is taken out, and each of those gates gets a chain of the same length below its
   output, so that its registers keep their arrival and the padding toggles only while the gate
   is open (``flow/gate_padding.tcl``).
+* A gate whose enable starts at an input port (the parameter cache reader's two gates on
+  ``l2_rvalid``, the writer's five on ``sh_ready``) is checked against its own clock pin, which
+  its subtree puts 120 ps ahead of its registers, while the input budget counts from the
+  registers' mean. Each such gate moves down to the first net of its subtree that fans out: a
+  copy of the gate stands in for each buffer there, and the gate becomes a buffer of the same
+  delay (``flow/gate_clones.tcl``; 44 copies, clock pins 45 to 55 ps later, run record
+  trial-13). Their enables are repaired with 60 ps more setup margin at the tree and global-route
+  stages.
 * The builder delays the ungated registers to the latest gated branch, and most port registers
   are ungated. Delay buffers are taken out of the chain in front of the ungated tree until its
   registers sit at the mean arrival, which the port budgets count from.

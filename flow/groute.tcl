@@ -70,18 +70,33 @@ source flow/clock_branches.tcl
 set register_pins [all_registers -edge_triggered -clock_pins]
 set port_pins [port_register_clock_pins $register_pins]
 source flow/clock_slew.tcl
-# clock buffers placed in the database: legalised, their wires estimated and
-# the constraints read again on them, inside the round's incremental route,
-# as the round's repair does with its own cells. Ending the incremental route
-# here stopped route-13's first try with EST-0104 after a clock-slew buffer.
+# clock buffers placed in the database: legalised, routed, their wires
+# estimated and the constraints read again on them, inside the round's
+# incremental route
 proc route_clock_edits {} {
   global port_gate_margin
   detailed_placement
+  global_route -end_incremental
   estimate_parasitics -global_routing
   read_sdc constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   port_gate_margin {scan_en} $port_gate_margin
+  global_route -start_incremental
+}
+
+# register clock pins over the limit, listed (ps, the session's worst corner)
+proc report_slow_clock_pins {limit prefix} {
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      puts [format "%s: %s at %.1f ps" $prefix [get_full_name $pin] $slew]
+      incr count
+    }
+  }
+  puts "$prefix: $count register clock pins over $limit ps"
+  return $count
 }
 
 foreach round {1 2 3} {
@@ -100,20 +115,23 @@ foreach round {1 2 3} {
   # the reroutes after repair lengthen the clock nets, so a check on the
   # first route alone found nothing.
   #
-  # The new clock nets are legalised and their wires estimated before any
-  # timing is asked of them: on route-12's placement (run trial-13) the
-  # first clock buffer of this step, in round 2, stopped the stage with
-  # EST-0104 (inconsistent parasitics state) at the next read of the
-  # constraints.
+  # The new clock nets are legalised, routed and their wires estimated
+  # before any timing is asked of them: on route-12's placement (run
+  # trial-13) the first clock buffer of this step, in round 2, stopped the
+  # stage with EST-0104 (inconsistent parasitics state) at the next read of
+  # the constraints; routed first, the next one passed.
   set late_pins [late_port_registers $port_pins $port_aim "groute round $round"]
   if {[llength $late_pins]} {
     if {[isolate_clock_branches $late_pins $eco_clock_wire_min $eco_clock_buffer groute$round]} {
       route_clock_edits
     }
   }
-  if {[buffer_slow_clock_pins $groute_clock_slew_max $clock_slew_buffer groute$round]} {
-    route_clock_edits
-  }
+  # Slow register clock pins are listed here and buffered by the ECO alone:
+  # a buffer of this step stopped route-13's global-route stage twice with
+  # EST-0104 (inconsistent parasitics state) at the next estimate, whether the
+  # round's incremental route was ended first or not. Route-12's stage placed
+  # none, and its sign-off read no clock pin over 60 ps.
+  report_slow_clock_pins $groute_clock_slew_max groute$round
   set cells_before [llength [$block getInsts]]
   repair_design -slew_margin $groute_slew_margin -cap_margin $cap_margin
   # the parameter cache queue's nets once more, with their own slew margin

@@ -92,7 +92,8 @@ foreach inst [$block getInsts] {
   }
 }
 set out [open $::env(GATES_OUT) w]
-puts $out "# gate corner $corner: name kind padded registers clock_ps register_mean_ps early_ps port_starts register_starts enable_slack_ps worst_start ports"
+puts $out "# written by scripts/gate_enables.tcl from [file tail [file dirname $::env(GATES_DB)]]/[file tail $::env(GATES_DB)], $corner, [expr {[info exists ::env(GATES_SPEF)] && $::env(GATES_SPEF) ne "" ? "SPEF [file tail $::env(GATES_SPEF)]" : "placement estimate"}]"
+puts $out "# name kind padded registers clock_ps register_mean_ps early_ps port_starts register_starts enable_slack_ps worst_start ports"
 set lines 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
