@@ -70,21 +70,6 @@ source flow/clock_branches.tcl
 set register_pins [all_registers -edge_triggered -clock_pins]
 set port_pins [port_register_clock_pins $register_pins]
 source flow/clock_slew.tcl
-# clock buffers placed in the database: legalised, routed, their wires
-# estimated and the constraints read again on them, inside the round's
-# incremental route
-proc route_clock_edits {} {
-  global port_gate_margin
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  read_sdc constraints/func.sdc
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
-  port_gate_margin {scan_en} $port_gate_margin
-  global_route -start_incremental
-}
-
 # register clock pins over the limit, listed (ps, the session's worst corner)
 proc report_slow_clock_pins {limit prefix} {
   set count 0
@@ -101,36 +86,17 @@ proc report_slow_clock_pins {limit prefix} {
 
 foreach round {1 2 3} {
   global_route -start_incremental
-  # Late port registers' clock branches get buffers of their own here,
-  # before the detailed route, and so do register clock pins with a slow
-  # edge. On route-8's tree the parameter cache reader's branches lost 72
-  # to 89 ps on two long clock nets, and sign-off read the port registers
-  # 55.9 ps from the mean at TT and 64.5 ps at FF (run route-9) where no Vt
-  # swap could move them; the same buffers as an ECO on the routed block
-  # cost an incremental route of 95 minutes (run record route-10). The aim
-  # is that of the swap stage, 30 ps at every corner, against sign-off's
-  # 50 ps. Every round looks again, on the wires of the last reroute: on
-  # route-11's tree the first global route put the reader's count[0] 16 ps
-  # after the mean at SS and the last one 68 ps (the extraction 85 ps), since
-  # the reroutes after repair lengthen the clock nets, so a check on the
-  # first route alone found nothing.
-  #
-  # The new clock nets are legalised, routed and their wires estimated
-  # before any timing is asked of them: on route-12's placement (run
-  # trial-13) the first clock buffer of this step, in round 2, stopped the
-  # stage with EST-0104 (inconsistent parasitics state) at the next read of
-  # the constraints; routed first, the next one passed.
+  # Late port registers and slow register clock pins are listed here, on
+  # the wires of the last reroute (on route-11's tree the first global route
+  # put the reader's count[0] 16 ps after the mean at SS and the last one
+  # 68 ps, the extraction 85 ps). The swap stage moves late port registers
+  # by Vt swaps, and the ECO buffers both on the extracted wires. Buffers
+  # made here stopped the stage with EST-0104 (inconsistent parasitics
+  # state) at the next estimate or repair in six of seven tries on route-12's
+  # placement, whether the round's incremental route was ended and started
+  # again around them or not (run record trial-13), the last in route-13's
+  # third try, after three branch buffers. Route-12's stage placed none.
   set late_pins [late_port_registers $port_pins $port_aim "groute round $round"]
-  if {[llength $late_pins]} {
-    if {[isolate_clock_branches $late_pins $eco_clock_wire_min $eco_clock_buffer groute$round]} {
-      route_clock_edits
-    }
-  }
-  # Slow register clock pins are listed here and buffered by the ECO alone:
-  # a buffer of this step stopped route-13's global-route stage twice with
-  # EST-0104 (inconsistent parasitics state) at the next estimate, whether the
-  # round's incremental route was ended first or not. Route-12's stage placed
-  # none, and its sign-off read no clock pin over 60 ps.
   report_slow_clock_pins $groute_clock_slew_max groute$round
   set cells_before [llength [$block getInsts]]
   repair_design -slew_margin $groute_slew_margin -cap_margin $cap_margin

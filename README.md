@@ -27,6 +27,17 @@ in for it. With the check in its present order, a second ECO try passed the pass
 earlier ones stopped, but did not finish within its session, so no ECO block is routed yet. The macros have a
 typical Liberty view only, so every timing and power figure that includes them is an estimate.
 
+Since route-12 the flow answers its three misses at their cause, before the detailed route (run
+record trial-13, judged at the tree and global-route stages on route-12's placement). The
+`l2_rvalid` miss is a register gate of the parameter cache reader whose subtree puts its clock pin
+162.5 ps ahead of its registers: the seven gates whose enable starts at an input port now move down
+their subtree (`flow/gate_clones.tcl`) and their enables are repaired with 60 ps of margin, which
+took their worst tree-stage slack from 11.2 ps to 68.5 ps at no cost in power. The views-check miss
+came from output buffers placed up to 98 um from their pins, whose wire the timing model loses in
+part: they now sit beside their pins (0.31 ps at FF on the tree stage). The queue's nets are
+repaired at global route with a slew margin of their own (45%, derived in `flow/config.tcl`). The
+closing run of these changes is route-13.
+
 ## Targets and results
 
 | target (specification) | limit | measured | from |
