@@ -319,12 +319,13 @@ ir-estimate: $(BUILD)/$(IR_STAGE)/vit.odb
 
 # every clock gate with its clock pin against its registers, its enable's
 # start points and slack, on a stage's block with the stage's own wires
-# (its SPEF where it has one, else the placement estimate)
+# (its SPEF where it has one, the SS file of a stage that writes one a
+# corner, else the placement estimate)
 GATES_STAGE ?= groute
 .PHONY: gate-enables
 gate-enables:
 	mkdir -p $(BUILD)/gates
-	GATES_DB=$(BUILD)/$(GATES_STAGE)/vit.odb GATES_SPEF=$(wildcard $(BUILD)/$(GATES_STAGE)/vit.spef) \
+	GATES_DB=$(BUILD)/$(GATES_STAGE)/vit.odb GATES_SPEF=$(firstword $(wildcard $(BUILD)/$(GATES_STAGE)/vit.spef $(BUILD)/$(GATES_STAGE)/vit_SS.spef)) \
 	  GATES_OUT=$(BUILD)/gates/$(GATES_STAGE).txt $(OPENROAD) -no_init -no_splash -threads 4 -exit \
 	  -log $(BUILD)/gates/$(GATES_STAGE).log scripts/gate_enables.tcl
 
