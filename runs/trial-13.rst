@@ -246,14 +246,14 @@ length against the estimate. What the records hold is route-11's table (run reco
 estimates-11): the nets of the path from this queue to the slot table carried 18 to 33% more
 capacitance extracted than on the global route's estimate, where the block as a whole carried 15%
 less. The sinks are not spread beyond what the block's other wide nets show (269 nets of fanout 8
-or more span over 60 um), and four of the seven drivers are strong, so the cause read here is the
-estimate: the routed wires of this queue's nets exceed it by more than the block's 20% margin
-covers, and a wire-dominated edge grows with resistance times capacitance (1.33 x 1.33 = 1.77).
-The global-route stage now repairs the nets with a load in ``u_param_cache.u_queue`` once more at
-a margin of 45% (``slew_class_margin``, derived in ``flow/config.tcl``), holding every other net.
-
-The detailed route of route-13 shows whether that holds (aim: no pin over 290 ps before the swap
-stage, as the flow's own check reads it).
+or more span over 60 um), and four of the seven drivers are strong, so the flow took the estimate
+as the cause: the routed wires of this queue's nets exceeding it by more than the block's 20%
+margin covers, where a wire-dominated edge grows with resistance times capacitance (1.33 x 1.33 =
+1.77). The global-route stage now repairs the nets with a load in ``u_param_cache.u_queue`` once
+more at a margin of 45% (``slew_class_margin``, derived in ``flow/config.tcl``), holding every
+other net. The global-route figures above weaken that reading (at most 127 ps on the stage's
+wires), and the cause stays open until a routed block shows which nets miss (aim: no pin over
+290 ps before the swap stage, as the flow's own check reads it).
 
 The global-route stage's clock buffers
 --------------------------------------
