@@ -28,15 +28,22 @@ earlier ones stopped, but did not finish within its session, so no ECO block is 
 typical Liberty view only, so every timing and power figure that includes them is an estimate.
 
 Since route-12 the flow answers its three misses at their cause, before the detailed route (run
-record trial-13, judged at the tree and global-route stages on route-12's placement). The
-`l2_rvalid` miss is a register gate of the parameter cache reader whose subtree puts its clock pin
-162.5 ps ahead of its registers: the seven gates whose enable starts at an input port now move down
-their subtree (`flow/gate_clones.tcl`) and their enables are repaired with 60 ps of margin, which
-took their worst tree-stage slack from 11.2 ps to 68.5 ps at no cost in power. The views-check miss
-came from output buffers placed up to 98 um from their pins, whose wire the timing model loses in
-part: they now sit beside their pins (0.31 ps at FF on the tree stage). The queue's nets are
-repaired at global route with a slew margin of their own (45%, derived in `flow/config.tcl`). The
-closing run of these changes is route-13.
+record `runs/trial-13.rst`, judged at the tree and global-route stages on route-12's placement,
+made again on this machine). The `l2_rvalid` miss is a register gate of the parameter cache reader
+whose subtree puts its clock pin 162.5 ps ahead of its registers: the seven gates whose enable
+starts at an input port now move down their subtree (`flow/gate_clones.tcl`) and their enables are
+repaired with 60 ps of margin. Their worst enable slack went from 11.2 ps to 68.5 ps at the tree
+stage, at no cost in power (idle/full 0.1348, partial/full 0.3908 at SS, against 0.1349 and
+0.3912), and stood at 82.9 ps or more on the last global-route round of run route-13 (commit
+940ff1e), against the 58.9 ps that route-12's worst path lost from that round to the extraction.
+The views-check miss came from output buffers placed up to 98 um from their pins, whose wire the
+timing model loses in part: they now sit beside their pins (0.31 ps at FF on the tree stage). The
+queue's nets are repaired at global route with a slew margin of their own (45%, derived in
+`flow/config.tcl`), but on route-13's global route no queue `slots` pin read over 127 ps, so the
+cause of route-12's 343.5 ps stays open until a routed block shows it. The global-route stage no
+longer places clock buffers: each one it made stopped it with EST-0104 in six of seven tries; it
+lists late port registers and slow clock pins for the swap stage and the ECO. Route-13 had not
+finished its detailed route when this was written.
 
 ## Targets and results
 
