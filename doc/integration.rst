@@ -236,11 +236,14 @@ commit ``e1cf5c0``), whose sign-off run fails on the first two.
    * - item
      - figure (run route-12)
    * - setup at SS
-     - -3.69 ps on one endpoint, ``l2_rvalid`` to a unit clock gate's enable
+     - -3.69 ps on one endpoint, ``l2_rvalid`` to a register clock gate's enable in the
+       parameter cache reader
    * - slew
      - 15 pins of the parameter cache's queue over 320 ps, worst 343.5 ps at SS
    * - views check
-     - ``l2_rready`` at FF, 5.5 ps between the timing model and flat timing, against 5 ps
+     - ``l2_rready`` at FF, 5.5 ps between the timing model and flat timing, against 5 ps; the
+       model loses part of the wire between an output buffer and its pin, and output buffers now
+       sit beside their pins (run record trial-13)
    * - clock tree
      - register insertion 436.2 ps and skew 151.3 ps at SS, against the plan's 350 ps and 50 ps
 
