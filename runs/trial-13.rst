@@ -281,3 +281,13 @@ b2's passing case. The slow clock pins are listed at global route and left to th
 buffers them on extracted wires: route-12 placed none at this stage and its sign-off read no clock
 pin over 60 ps. Route-13's third try ran with that (commit ``559fb80``), resumed at its global
 route, since the stages before it have the same inputs in all three commits.
+
+Route-13 after its global route
+-------------------------------
+
+Route-13's detailed route started at 04:38 with 14 threads on the global route above, alone on the
+machine but for a CI run at the lowest priority, and had not finished at 06:24, when this record
+was written (route-12's took 90.8 minutes). Its build folder is kept under ``/var/cache``, outside
+the checkout; its swap stage, sign-off and own measurements have not run, so none of route-13's
+figures after global route exist yet, and the aims for the extracted block (each gate-enable kind's
+loss, no queue pin over 290 ps before the swap stage) are not yet measured.
