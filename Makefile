@@ -329,6 +329,25 @@ gate-enables:
 	  GATES_OUT=$(BUILD)/gates/$(GATES_STAGE).txt $(OPENROAD) -no_init -no_splash -threads 4 -exit \
 	  -log $(BUILD)/gates/$(GATES_STAGE).log scripts/gate_enables.tcl
 
+# pins over a slew threshold at SS on a routed stage's block and its
+# extracted wires, one entry a net: driver and master (and the master on
+# SLEW_OTHER's block, once listed), fanout, load, and the routed and the
+# global route's length by layer
+SLEW_STAGE ?= route
+SLEW_OTHER ?=
+SLEW_LIMIT ?= 290
+.PHONY: slew-nets
+slew-nets:
+	mkdir -p $(BUILD)/slew/$(SLEW_STAGE)
+	SLEW_DB=$(BUILD)/$(SLEW_STAGE)/vit.odb SLEW_SPEF=$(BUILD)/$(SLEW_STAGE)/vit.spef SLEW_LIMIT=$(SLEW_LIMIT) \
+	  SLEW_OUT=$(BUILD)/slew/$(SLEW_STAGE) $(OPENROAD) -no_init -no_splash -threads 4 -exit \
+	  -log $(BUILD)/slew/$(SLEW_STAGE).log scripts/slew_nets.tcl
+	$(PYTHON) scripts/slew_nets.py $(BUILD)/slew/$(SLEW_STAGE)/pins.txt $(BUILD)/slew/$(SLEW_STAGE)/block.def \
+	  --guide $(BUILD)/groute/vit.guide \
+	  $(if $(SLEW_OTHER),--other-def $(BUILD)/slew/$(SLEW_OTHER)/block.def --other-name $(SLEW_OTHER)) \
+	  >$(BUILD)/slew/$(SLEW_STAGE).txt
+	head -n 40 $(BUILD)/slew/$(SLEW_STAGE).txt
+
 # the hand-off views read back as chip integration reads them
 VIEWS_CHECK_OUT ?= $(BUILD)/views_check
 
