@@ -303,7 +303,21 @@ puts [format "swap: %d setup endpoints, %d capture clock cells to RVT, %d launch
   [dict size $skew_ends] $skew_capture $skew_launch [sta::worst_slack -max]]
 
 # Hold: cells on a failing path go to RVT, the slowest flavour. A swap that
-# makes the worst setup slack worse, or negative, is undone.
+# makes the worst setup slack worse, or negative, is undone. So is one that
+# takes a pin on the cell's output nets over the ceiling below, since the
+# slew step has already run (route-13: a scan flop of fanout 13 swapped to
+# RVT took its net from under 290 ps to 317.2 ps at SS, against 320).
+set hold_slew_ceiling 290.0
+proc output_slew {inst} {
+  set worst 0.0
+  foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output]] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
 set hold_swaps 0
 # The stage times SS, TT and FF in one session, and sign-off each corner in
 # a session of its own, whose port budgets take that corner's mean clock
@@ -326,7 +340,7 @@ for {set round 0} {$round < 10 && [sta::worst_slack -min] < $hold_floor} {incr r
     set master [get_property $inst ref_name]
     set setup_before [expr {min([sta::worst_slack -max], $setup_floor)}]
     if {![swap $inst R]} continue
-    if {[sta::worst_slack -max] < $setup_before} {
+    if {[sta::worst_slack -max] < $setup_before || [output_slew $inst] > $hold_slew_ceiling} {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
     } else {
       incr count
