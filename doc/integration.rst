@@ -226,34 +226,30 @@ of the typical view.
 Open items
 ----------
 
-The following stand in ``signoff/pending``, with the figures of run route-12 (``make signoff`` of
-commit ``e1cf5c0``), whose sign-off run fails on the first two.
+The following stand in ``signoff/pending``, with the figures of run route-13 (``make signoff`` of
+commit ``b1de192`` with the global-route stage of ``940ff1e``), whose sign-off run fails on the
+first two.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
    * - item
-     - figure (run route-12)
-   * - setup at SS
-     - -3.69 ps on one endpoint, ``l2_rvalid`` to a register clock gate's enable in the
-       parameter cache reader
-   * - slew
-     - 15 pins of the parameter cache's queue over 320 ps, worst 343.5 ps at SS
-   * - views check
-     - ``l2_rready`` at FF, 5.5 ps between the timing model and flat timing, against 5 ps; the
-       model loses part of the wire between an output buffer and its pin, and output buffers now
-       sit beside their pins (run record trial-13)
+     - figure (run route-13)
+   * - port skew
+     - 20 of the parameter cache reader's port registers up to 98.8 ps after the registers' mean
+       clock arrival at SS (94.0 ps at TT, 91.5 ps at FF), against 50 ps
+   * - hold at FF
+     - -1.65 ps on three paths into those registers, in both modes
    * - clock tree
-     - register insertion 436.2 ps and skew 151.3 ps at SS, against the plan's 350 ps and 50 ps
+     - register insertion 436.0 ps and skew 159.1 ps at SS, against the plan's 350 ps and 50 ps
 
 These are open for integration as well:
 
-- The block's timing models, SPEF and hand-off power come from route-12's closing block, before
-  the ECO that would repair the setup and slew misses.
-- ``l2_rvalid`` has 3.69 ps less than its input budget allows at SS on that block.
-- The clock tree misses the plan's targets of 350 ps insertion and 50 ps skew at SS (436.2 ps and
-  151.3 ps on route-12's routed block), so the chip's tree balances to a later and wider pin than
-  planned.
+- The reader's ``l2_`` port registers are clocked later than the block's other port registers,
+  so until the ECO closes the port skew, the budgets of the L2 read port (``l2_rvalid`` among
+  them) hold against a mean that those registers miss by up to 98.8 ps.
+- The clock tree misses the plan's targets, so the chip's tree balances to a later and wider pin
+  than planned.
 - Hold at the block's outputs is optimistic on the timing models, as described under hand-off
   views.

@@ -127,6 +127,7 @@ routed on route-9's block, whose build folder was lost before it was finished) a
 their figures are in those records. ``estimates-11.rst`` compares the tree-stage and global-route
 wire estimates with route-11's extraction, ``tree-12.rst`` holds the tree-stage trials on route-12's
 placement (padding below the unit gates, the parameter cache's unit gate cloned), and
-``route-12.rst`` the closing run of ``e1cf5c0``.
+``route-12.rst`` the closing run of ``e1cf5c0``, ``trial-13.rst`` the stage trials on its placement, and
+``route-13.rst`` the closing run of ``b1de192`` with the global-route stage of ``940ff1e``.
 ``bench-3.rst`` records a testbench run (mutant survivors, reset tests and the strips goal), which
 builds no layout and so has no row here.
