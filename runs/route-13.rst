@@ -209,6 +209,8 @@ they were signed off: 1,720 hold swaps in place of 1,721, setup +3.35 ps, hold -
 before; whether ``_003141_`` now stays under 290 ps was not read. ``make eco`` then started on that block at 11:40 to buffer the late clock branches
 (``count[0]``: 99.9 ps of wire after ``clkbuf_3_4__f_u_param_cache.gated_clock_regs``;
 ``entry_data[128]``: 79.5 ps after ``gateclone_70917_7``) and repair hold on the extracted wires.
-It had not reached its detailed route when this record was written, so its result is not here.
+Its incremental route (1,478 more wires removed for pin access) passed three passes without
+DRT-1231 (7,975 / 2,357 / 2,188 violations) and was at 543 violations in its fourth when the
+session ended, so no ECO block is routed or signed off.
 
 Not done in this run: a block that passes, and so no release.
