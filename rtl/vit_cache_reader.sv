@@ -5,7 +5,9 @@
 // beats. R beats land in a two-entry skid buffer, so l2_rready can come from a flop, and the
 // oldest beat is written into plane bank k % 4, row {slot, k / 4}, unless a plane read uses that
 // bank in the same cycle. Beat 0 also carries the descriptor, and the last beat makes the slot
-// ready. Both reach the slot array a cycle after the bank write, from registers.
+// ready. Both reach the slot array a cycle after the bank write, from registers. A beat belongs
+// to a read only if that read is outstanding at the edge where the beat is taken, from its AR
+// handshake until the beat that ends it, and that decision travels with the beat.
 module vit_cache_reader (
   input  logic         clk,
   input  logic         gated_clock,
@@ -52,8 +54,10 @@ module vit_cache_reader (
   output logic         busy
 );
 
-  // read IDs
+  // read IDs, reserved from the AR register load until the last beat is written
   logic [3:0]        id_busy;
+  logic [3:0]        id_outstanding;
+  logic [3:0][3:0]   id_taken;
   logic [3:0][5:0]   id_slot;
   logic [3:0][3:0]   id_beat;
   logic [3:0]        id_failed;
@@ -136,15 +140,51 @@ module vit_cache_reader (
     end
   end
 
+  // outstanding reads, as seen at the R port
+  logic       ar_handshake;
+  logic       push;
+  logic       push_expected;
+  logic       push_ends;
+  logic [3:0] last_beat;
+
+  assign ar_handshake = l2_arvalid & l2_arready;
+  assign last_beat = 4'(length - 5'd1);
+  assign push_expected = id_outstanding[l2_rid];
+  assign push_ends = l2_rlast | (id_taken[l2_rid] == last_beat);
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      id_outstanding <= 4'd0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (ar_handshake && l2_arid == 2'(i)) begin
+          id_outstanding[i] <= 1'b1;
+        end else if (push && push_expected && push_ends && l2_rid == 2'(i)) begin
+          id_outstanding[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    for (int i = 0; i < 4; i++) begin
+      if (ar_handshake && l2_arid == 2'(i)) begin
+        id_taken[i] <= 4'd0;
+      end else if (push && push_expected && l2_rid == 2'(i)) begin
+        id_taken[i] <= id_taken[i] + 4'd1;
+      end
+    end
+  end
+
   // R skid buffer
   logic [1:0][1:0]   entry_id;
   logic [1:0][1:0]   entry_resp;
   logic [1:0]        entry_last;
+  logic [1:0]        entry_expected;
   logic [1:0][127:0] entry_data;
   logic              write_pointer;
   logic              read_pointer;
   logic [1:0]        count;
-  logic              push;
   logic              pop;
   logic [1:0]        count_next;
 
@@ -157,6 +197,7 @@ module vit_cache_reader (
         entry_id[e] <= l2_rid;
         entry_resp[e] <= l2_rresp;
         entry_last[e] <= l2_rlast;
+        entry_expected[e] <= push_expected;
         entry_data[e] <= l2_rdata;
       end
     end
@@ -188,7 +229,6 @@ module vit_cache_reader (
   logic         beat_present;
   logic         beat_expected;
   logic [3:0]   beat;
-  logic [3:0]   last_beat;
   logic         conflict;
   logic         write_beat;
   logic         drop;
@@ -197,9 +237,8 @@ module vit_cache_reader (
 
   assign beat_id = entry_id[read_pointer];
   assign beat_present = count != 2'd0;
-  assign beat_expected = id_busy[beat_id];
+  assign beat_expected = entry_expected[read_pointer];
   assign beat = id_beat[beat_id];
-  assign last_beat = 4'(length - 5'd1);
   assign conflict = read_bank[beat[1:0]];
   assign write_beat = beat_present & beat_expected & ~conflict;
   assign drop = beat_present & ~beat_expected;

@@ -267,9 +267,20 @@ module vit_tag_in
   end
 
   // status
+  logic clearing;
   logic quiet;
 
-  assign quiet = (in_flight == 2'd0) & ~control_valid & ~config_pending;
+  // The cache's idle falls two cycles after the clear, so the clear counts as work for one more
+  // cycle. Without it status_idle would rise between the packet and the cache taking the clear.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clearing <= 1'b0;
+    end else begin
+      clearing <= clear;
+    end
+  end
+
+  assign quiet = (in_flight == 2'd0) & ~control_valid & ~config_pending & ~clear & ~clearing;
 
   always_ff @(posedge clk) begin
     if (reset) begin
