@@ -9,9 +9,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# Scan enable is held high while shifting. It also opens every clock gate
-# through its test enable, so all registers see the clock.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is left free, so its switches into and out of capture are timed
+# at the shift period against the tester's budget below, at every SE pin and
+# clock-gate test enable. With it high, every gate is open and every register
+# sees the clock.
 
 # drivers and loads at the boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -8,7 +8,9 @@ prepare_design
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_sdc constraints/func.sdc
 
-# as in the flow, scan enable is free and its setup is timed in shift mode
+# As in every stage, scan enable is free, so that hold repair sees its paths,
+# and its setup is cut. Mode shift times that setup at the shift period, which
+# the 1 ns clock here would never allow.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 

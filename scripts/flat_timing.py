@@ -20,9 +20,9 @@ LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms
 
 # The kit's clock gate has a falling-only arc whose condition holds whenever
 # the gate is held open (ENA or SE at 1). OpenSTA then drops the plain arc
-# that carries the rising edge, so in shift mode, where scan_en opens every
-# gate, nearly all registers would go unclocked and untimed. We time with
-# copies of the sequential Liberty files without that condition.
+# that carries the rising edge, so registers behind a gate held open by a
+# constant would go unclocked and untimed. We time with copies of the
+# sequential Liberty files without that condition.
 HELD_OPEN = re.compile(r'(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";')
 
 
