@@ -27,7 +27,8 @@ and the test or run that covers it. The result column is filled in from the run 
    * - 2
      - The header had no write cycle: 4N lane words plus a header into a single-port buffer.
      - serious
-     - Tasks start at most once every ``N*Q*SLOTS + 1`` cycles; the header takes the spare cycle.
+     - Tasks start at most once every ``max(4, N*Q*SLOTS + 1)`` cycles; the header takes a spare
+       cycle.
      - bench ``workload``; writer assertion that no word is dropped
      - pass
    * - 3
@@ -145,7 +146,7 @@ and the test or run that covers it. The result column is filled in from the run 
        4,225 cycles for eight vertical strips.
      - serious
      - A task uses lane cycles and words only for its quads, with the quad count in the header.
-     - bench ``strips`` (2,177 cycles expected)
+     - bench ``strips`` (2,180 cycles expected)
      - pass, 2,272.25 cycles
    * - 21
      - Two lookups of one missing tag one cycle apart allocated two slots.

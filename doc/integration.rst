@@ -180,9 +180,11 @@ samples it, and must hold an output path of at least its own hold time.
      - 4,000 ps
      - 4,000 ps
 
-In ``func`` the constraints hold ``scan_en`` at 0, and in ``shift`` at 1. Eleven outputs are
-constant by design: ``l2_araddr[7:0]`` and ``l2_arlen[7:5]`` are always 0, because records are
-256-byte aligned and the record length has five bits.
+In ``func`` the constraints hold ``scan_en`` at 0. In ``shift`` it is free, so its switches into
+and out of capture are timed at the shift period within the tester's 4 ns. Eleven outputs are
+constant by design: ``l2_araddr[7:0]`` and ``l2_arlen[7:5]`` are 0 whenever ``l2_arvalid`` is high,
+because records are 256-byte aligned and the record length has five bits. Their register is not
+reset, so they hold their power-up values until the first read.
 
 Reset
 -----

@@ -42,7 +42,10 @@ Ports
    * - ``status_idle``
      - out
      - 1
-     - no tile in flight and every word has left on the shader port
+     - 0 while a tile is in flight or a configuration packet waits or takes effect. Once none is
+       and every word has left on the shader port, 1 at the latest eight cycles after the last of
+       these events and of any tag or R beat taken. It falls only in the three cycles after a tag
+       or R beat is taken.
    * - ``status_error``
      - out
      - 1
@@ -113,6 +116,8 @@ pixel. Control packets carry an opcode in ``tag_data[63:60]``.
      - none
      - every cached record is dropped
 
+Every bit of a control packet outside its opcode and fields is ignored.
+
 A tile is in flight from the acceptance of its TILE packet until its tile-end record has been
 written into a shader buffer. At most two tiles are in flight. With two in flight and the second
 fully received, ``tag_ready`` stays low until the older tile's end record is written, whatever the
@@ -171,7 +176,7 @@ Beat ``k`` of a record is plane ``k``. Plane 0 holds ``a``, ``b`` and ``c`` of 1
 63:32 and 95:64, and the descriptor in bits 127:96: the varying count ``N`` in bits 99:96 and the
 output format in bit 100 (1 for FP16). Planes 1 to ``N`` hold the varyings, already divided by w,
 in bits 95:0. ``N`` is clamped to the range 1 to ``length - 1``, and a value outside it sets
-``status_error``.
+``status_error``. Bits 127:101 of plane 0 and bits 127:96 of planes 1 to ``N`` are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +188,9 @@ in bits 95:0. ``N`` is clamped to the range 1 to ``length - 1``, and a value out
      - dropped, ``status_error`` set
    * - ``rresp`` other than OKAY on any beat
      - ``status_error`` set; the record's waiting tasks are still written, with the error bit in
-       their headers, and the record is then dropped
+       their headers, and the record is then dropped. A lookup that compares after the failed
+       read has ended misses and fetches the record again. Only tasks that waited for the read
+       carry the error bit.
    * - ``rlast`` on an earlier beat
      - the read ends there and is treated as an error response; later beats of that ID are
        dropped as beats with no outstanding read
@@ -197,10 +204,11 @@ Shader port
 -----------
 
 Words leave in the order in which they were written into a shader buffer. A task is a header
-followed by its data words. Tasks of different primitives may leave in any order, also across the
-two tiles in flight, but every task of a tile leaves before that tile's end record, and end records
-leave in tile order. While ``sh_valid`` is low, ``sh_data``, ``sh_first`` and ``sh_last`` keep the
-values of the word last taken. The first edges of a reset are the only exception (see Reset).
+followed by its data words. Tasks may leave in any order, also tasks of one primitive and tasks of
+the two tiles in flight, but every task of a tile leaves before that tile's end record, and end
+records leave in tile order. While ``sh_valid`` is low, ``sh_data``, ``sh_first`` and ``sh_last``
+keep the values of the word last taken. The first edges of a reset are the only exception (see
+Reset).
 
 Task header:
 
@@ -250,12 +258,13 @@ task is computed, whether it is covered or not, so the shader has whole quads fo
 Latency and throughput
 ----------------------
 
-A task whose record is cached, formed while the block is otherwise idle, writes its first data
-word into a shader buffer exactly 24 cycles after the walker forms it, with four lanes, in both
-output formats (26 with two lanes). The lanes spend ``N*Q`` cycles on a task with four lanes
-(``2*N*Q`` with two) and the header one more, and a tile-end record takes 4. Four back-to-back
-tiles of eight primitives each, eight FP32 varyings and every record cached therefore need at least
-2,380 cycles per tile, and the bench measures 2,493.75, the rest being the shader buffer hand-overs.
+A task whose record is cached, formed while the block is otherwise idle, writes its first data word
+into a shader buffer exactly 24 cycles after the walker forms it, with four lanes, in both output
+formats (26 with two lanes). A task starts at most once every ``max(4, N*Q + 1)`` cycles with four
+lanes (``max(4, 2*N*Q + 1)`` with two), the header's cycle included, and a tile-end record takes 4.
+Four back-to-back tiles of eight primitives each, eight FP32 varyings and every record cached
+therefore need at least 2,380 cycles per tile, and the bench measures 2,493.75, the rest being the
+shader buffer hand-overs.
 
 Where requests meet
 -------------------

@@ -70,7 +70,7 @@ The entry used becomes the most recently used. After the last quad of a tile the
 formed in entry order, and a tile-end marker follows them. A task uses lane cycles and buffer words
 only for the quads it holds, so a tile in which evictions leave tasks half full costs no more than
 its quads. For example, eight vertical strips 4 pixels wide give 128 tasks of two quads, which take
-128 x 17 + 1 = 2,177 cycles with eight FP32 varyings.
+128 x 17 + 4 = 2,180 cycles with eight FP32 varyings, the tile-end record taking 4.
 
 Arithmetic
 ----------
@@ -118,11 +118,11 @@ Pipeline and schedule
 
 The datapath from the anchor unit to the writer never stalls, so a task's schedule is fixed from
 its start. The cache starts a task in cycle ``s`` only when the writer has reserved its words, and
-not before the previous task's interval has passed. The interval is ``N*Q*SLOTS + 1`` cycles for a
-task (``SLOTS = 4/LANES``) and 4 for a tile-end record. Plane 0 is read in cycle ``s`` and plane
-``j`` in ``s + 1 + (j-1)*Q*SLOTS``, so that plane 0 of the next task never meets a plane read of
-the current one. The 1/w plane therefore runs one task ahead of the varyings, and each lane keeps
-the w of the four quads of one task.
+not before the previous task's interval has passed. The interval is ``max(4, N*Q*SLOTS + 1)``
+cycles for a task (``SLOTS = 4/LANES``) and 4 for a tile-end record. Plane 0 is read in cycle
+``s`` and plane ``j`` in ``s + 1 + (j-1)*Q*SLOTS``, so that plane 0 of the next task never meets a
+plane read of the current one. The 1/w plane therefore runs one task ahead of the varyings, and
+each lane keeps the w of the four quads of one task.
 
 .. list-table::
    :header-rows: 1
