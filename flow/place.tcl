@@ -7,8 +7,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 read_sdc constraints/func.sdc
 
 # The flow leaves scan enable free, so that repair also sees the shift paths
-# and their hold. Each sign-off mode holds it by its own case analysis, and
-# its own setup is timed at the shift period, so it is dropped here.
+# and their hold. Mode func holds it at 0, and mode shift times its setup at
+# the shift period, which the 1 ns clock here would never allow, so that
+# setup is dropped here.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 

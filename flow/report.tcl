@@ -8,9 +8,7 @@ prepare_design
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_sdc constraints/func.sdc
 
-# As in every stage, scan enable is free, so that hold repair sees its paths,
-# and its setup is cut. Mode shift times that setup at the shift period, which
-# the 1 ns clock here would never allow.
+# scan enable free, its setup dropped, as in placement
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
