@@ -65,7 +65,10 @@
       "+test=reset",
       "+test=reciprocal",
       "+test=random",
-      "+test=random +seed=5"
+      "+test=random +seed=5",
+      "+test=status",
+      "+test=stray",
+      "+test=reuse"
     ]
   },
   "spec": "doc/plan.rst",

@@ -32,6 +32,16 @@ module vit_tb;
     real end_time;
   endclass
 
+  // one read as the L2 subordinate answers it
+  class ReadJob;
+    logic [39:0] address;
+    int length;
+    int beats;  // beats sent in all, past an early RLAST too
+    int beat;
+    longint due;
+    longint order;
+  endclass
+
   // clock
   real period_ns = 1.0;
   logic clk = 1'b0;
@@ -136,9 +146,11 @@ module vit_tb;
   bit error_seen = 1'b0;
   bit error_reported = 1'b0;
   bit missing_error_reported = 1'b0;
-  longint quiet_cycles = 0;
+  longint quiet_since = 0;
   bit quiet_reported = 1'b0;
   bit busy_reported = 1'b0;
+  longint beat_cycle = 0;
+  bit idle_before = 1'b0;
   bit rst_previous = 1'b0;
   int low_edges = 0;
   bit seen_edge = 1'b0;
@@ -159,20 +171,32 @@ module vit_tb;
   int slow_latency [logic [39:0]];
   logic [1:0] error_resp [logic [43:0]];
   bit early_last [logic [43:0]];
+  int early_extra [logic [43:0]];
   bit refetch_allowed [logic [39:0]];
   bit fetched [logic [47:0]];
-  bit job_active [4];
-  logic [39:0] job_address [4];
-  int job_length [4];
-  int job_beat [4];
-  longint job_due [4];
-  longint job_order [4];
+  ReadJob jobs [4][$];
+  bit read_open [4];
   longint ar_count = 0;
   longint spurious_after = -1;
   bit spurious_pending = 1'b0;
   bit spurious_sent = 1'b0;
   bit r_spurious = 1'b0;
   int r_lock = -1;
+
+  // stray beats timed against one read
+  logic [39:0] stray_address;
+  int stray_state = 0;
+  int stray_cycles = 0;
+  longint stray_release = 0;
+  logic [39:0] ahead_address;
+  int ahead_id = 0;
+  int ahead_offset = 0;
+  int ahead_lead = 1;
+  int ahead_state = 0;
+  longint ahead_cycle = 0;
+  longint ahead_tile = 0;
+  longint ahead_taken = 0;
+  bit arvalid_before = 1'b0;
   bit ar_hold = 1'b0;
   logic [39:0] ar_held_address;
   logic [7:0] ar_held_length;
@@ -194,6 +218,7 @@ module vit_tb;
   logic [127:0] sink_header;
   int sink_index = 0;
   int sink_words = 0;
+  bit sink_wrong = 1'b0;
   longint arrivals = 0;
 
   // figures and late checks
@@ -320,9 +345,19 @@ module vit_tb;
     int count;
     count = 0;
     for (int id = 0; id < 4; id++) begin
-      count += int'(job_active[id]);
+      count += int'(jobs[id].size() != 0 || read_open[id]);
     end
     return count;
+  endfunction
+
+  // beats still owed on an ID whose read has ended
+  function automatic bit tail_pending();
+    for (int id = 0; id < 4; id++) begin
+      if (jobs[id].size() != 0 && !read_open[id]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   task automatic report_state();
@@ -364,14 +399,16 @@ module vit_tb;
       end
       tile_head = tiles.size();
       for (int id = 0; id < 4; id++) begin
-        job_active[id] = 1'b0;
+        jobs[id].delete();
+        read_open[id] = 1'b0;
       end
       fetched.delete();
       r_lock = -1;
       r_spurious = 1'b0;
       spurious_pending = 1'b0;
+      stray_state = 0;
+      ahead_state = 0;
       sink_words = 0;
-      quiet_cycles = 0;
       tile_beats = 256;
       config_pending_since = -1;
       error_since = -1;
@@ -383,6 +420,7 @@ module vit_tb;
     end
     tile_since_reset = 1'b0;
     tag_since_reset = 1'b0;
+    quiet_since = cycle;
     sh_hold = 1'b0;
     ar_hold = 1'b0;
     next_rvalid = 1'b0;
@@ -393,7 +431,8 @@ module vit_tb;
   task automatic tag_transfer();
     last_progress = cycle;
     tag_since_reset = 1'b1;
-    quiet_cycles = 0;
+    quiet_since = cycle;
+    beat_cycle = cycle;
     if (tag_error_flag) begin
       note_error_event($sformatf("tag beat %h ctrl %0d", tag_data, tag_ctrl));
     end
@@ -419,6 +458,11 @@ module vit_tb;
           end
           tile.started = 1'b1;
           tile.start_cycle = cycle;
+          if (ahead_state == 1) begin
+            ahead_state = 2;
+            ahead_tile = cycle;
+            ahead_cycle = cycle + ahead_offset;
+          end
           tile_since_reset = 1'b1;
           last_tile_cycle = cycle;
           tile_beats = 0;
@@ -442,9 +486,10 @@ module vit_tb;
     int epoch;
     ExpectedTile match;
     logic [47:0] key;
+    ReadJob job;
     last_progress = cycle;
     ar_count++;
-    if (job_active[l2_arid]) begin
+    if (read_open[l2_arid]) begin
       fail($sformatf("AR on ID %0d while a read on that ID is outstanding", l2_arid));
     end
     if (l2_araddr[7:0] != 8'h00) begin
@@ -484,46 +529,93 @@ module vit_tb;
       fetched[key] = 1'b1;
     end
 
-    job_active[l2_arid] = 1'b1;
-    job_address[l2_arid] = l2_araddr;
-    job_length[l2_arid] = int'(l2_arlen) + 1;
-    job_beat[l2_arid] = 0;
-    job_order[l2_arid] = ar_count;
+    // Beats after an early RLAST still go out, and a later read on the ID waits behind them.
+    job = new;
+    job.address = l2_araddr;
+    job.length = int'(l2_arlen) + 1;
+    job.beats = job.length;
+    job.beat = 0;
+    job.order = ar_count;
+    for (int k = 0; k < job.length; k++) begin
+      if (early_last.exists({l2_araddr, 4'(k)})) begin
+        job.beats = k + 1 + early_extra[{l2_araddr, 4'(k)}];
+        break;
+      end
+    end
     if (slow_latency.exists(l2_araddr)) begin
-      job_due[l2_arid] = cycle + slow_latency[l2_araddr];
+      job.due = cycle + slow_latency[l2_araddr];
     end else begin
       ar_random = xorshift(ar_random);
-      job_due[l2_arid] = cycle + latency + (jitter > 0 ? int'(ar_random % (jitter + 1)) : 0);
+      job.due = cycle + latency + (jitter > 0 ? int'(ar_random % (jitter + 1)) : 0);
     end
+    jobs[l2_arid].push_back(job);
+    read_open[l2_arid] = 1'b1;
   endtask
 
   // L2 read data beat taken by the design
   task automatic r_transfer();
     int id;
+    ReadJob job;
     last_progress = cycle;
+    quiet_since = cycle;
+    beat_cycle = cycle;
     if (r_spurious) begin
-      note_error_event($sformatf("R beat on idle ID %0d", l2_rid));
+      note_error_event($sformatf("R beat on ID %0d with no outstanding read", l2_rid));
       r_spurious = 1'b0;
       spurious_pending = 1'b0;
+      if (stray_state == 2) begin
+        stray_state = 3;
+        stray_release = cycle + stray_cycles - 1;
+      end
+      if (ahead_state == 3) begin
+        ahead_state = 4;
+        ahead_taken = cycle;
+      end
       return;
     end
     id = int'(l2_rid);
-    if (l2_rresp != 2'b00) begin
-      note_error_event($sformatf("RRESP %0d on ID %0d beat %0d", l2_rresp, id, job_beat[id]));
+    job = jobs[id][0];
+    if (!read_open[id]) begin
+      note_error_event($sformatf("R beat %0d of ID %0d after its read ended", job.beat, id));
+    end else begin
+      if (l2_rresp != 2'b00) begin
+        note_error_event($sformatf("RRESP %0d on ID %0d beat %0d", l2_rresp, id, job.beat));
+      end
+      if (l2_rlast && job.beat != job.length - 1) begin
+        note_error_event($sformatf("RLAST on beat %0d of ID %0d", job.beat, id));
+      end
+      if (job.beat == 0 && (l2_rdata[99:96] == 4'd0 || int'(l2_rdata[99:96]) > job.length - 1)) begin
+        note_error_event($sformatf("descriptor N %0d with length %0d", l2_rdata[99:96], job.length));
+      end
+      if (l2_rlast || job.beat == job.length - 1) begin
+        read_open[id] = 1'b0;
+      end
     end
-    if (l2_rlast && job_beat[id] != job_length[id] - 1) begin
-      note_error_event($sformatf("RLAST on beat %0d of ID %0d", job_beat[id], id));
-    end
-    if (job_beat[id] == 0 && (l2_rdata[99:96] == 4'd0 || int'(l2_rdata[99:96]) > job_length[id] - 1)) begin
-      note_error_event($sformatf("descriptor N %0d with length %0d", l2_rdata[99:96], job_length[id]));
-    end
-    job_beat[id]++;
-    if (job_beat[id] == job_length[id]) begin
-      job_active[id] = 1'b0;
+    job.beat++;
+    if (job.beat == job.beats) begin
+      void'(jobs[id].pop_front());
       if (r_lock == id) begin
         r_lock = -1;
       end
     end
+  endtask
+
+  // one beat with RLAST on an ID with no outstanding read
+  task automatic offer_stray(int id);
+    r_random = xorshift(r_random);
+    next_rdata[31:0] = r_random;
+    r_random = xorshift(r_random);
+    next_rdata[63:32] = r_random;
+    r_random = xorshift(r_random);
+    next_rdata[95:64] = r_random;
+    r_random = xorshift(r_random);
+    next_rdata[127:96] = r_random;
+    r_spurious = 1'b1;
+    spurious_pending = 1'b1;
+    next_rvalid = 1'b1;
+    next_rid = 2'(id);
+    next_rresp = 2'b00;
+    next_rlast = 1'b1;
   endtask
 
   // next R beat, held until taken
@@ -533,9 +625,25 @@ module vit_tb;
     int pick;
     logic [43:0] key;
     logic [39:0] address;
+    ReadJob job;
+
+    // a stray beat on the ID of a read that waits for l2_arready
+    if (stray_state == 1 && l2_arvalid && l2_araddr == stray_address && !l2_arready) begin
+      stray_state = 2;
+      offer_stray(int'(l2_arid));
+      return;
+    end
+
+    // a stray beat taken at a set cycle after a TILE packet
+    if (ahead_state == 2 && cycle == ahead_cycle - 1) begin
+      ahead_state = 3;
+      offer_stray(ahead_id);
+      return;
+    end
+
     if (spurious_after >= 0 && !spurious_sent && ar_count >= spurious_after) begin
       for (int candidate = 0; candidate < 4; candidate++) begin
-        if (!job_active[candidate] && !(l2_arvalid && l2_arid == 2'(candidate))) begin
+        if (jobs[candidate].size() == 0 && !read_open[candidate] && !(l2_arvalid && l2_arid == 2'(candidate))) begin
           spurious_sent = 1'b1;
           spurious_pending = 1'b1;
           r_spurious = 1'b1;
@@ -554,7 +662,7 @@ module vit_tb;
       return;
     end
     for (int candidate = 0; candidate < 4; candidate++) begin
-      if (job_active[candidate] && job_due[candidate] <= cycle) begin
+      if (jobs[candidate].size() != 0 && jobs[candidate][0].due <= cycle) begin
         eligible.push_back(candidate);
       end
     end
@@ -565,19 +673,20 @@ module vit_tb;
       r_random = xorshift(r_random);
       pick = int'(r_random % 32'(eligible.size()));
       id = eligible[pick];
-    end else if (r_lock >= 0 && job_due[r_lock] <= cycle) begin
+    end else if (r_lock >= 0 && jobs[r_lock].size() != 0 && jobs[r_lock][0].due <= cycle) begin
       id = r_lock;
     end else begin
       id = eligible[0];
       foreach (eligible[i]) begin
-        if (job_order[eligible[i]] < job_order[id]) begin
+        if (jobs[eligible[i]][0].order < jobs[id][0].order) begin
           id = eligible[i];
         end
       end
       r_lock = id;
     end
-    address = job_address[id] + 40'(16 * job_beat[id]);
-    key = {job_address[id], 4'(job_beat[id])};
+    job = jobs[id][0];
+    address = job.address + 40'(16 * job.beat);
+    key = {job.address, 4'(job.beat)};
     next_rvalid = 1'b1;
     next_rid = 2'(id);
     if (memory.exists(address)) begin
@@ -586,7 +695,7 @@ module vit_tb;
       next_rdata = {address[31:0], ~address[31:0], address[31:0], 32'h0bad_0bad};
     end
     next_rresp = error_resp.exists(key) ? error_resp[key] : 2'b00;
-    next_rlast = job_beat[id] == job_length[id] - 1 || early_last.exists(key);
+    next_rlast = job.beat == job.length - 1 || early_last.exists(key);
   endtask
 
   // shader port word
@@ -594,6 +703,7 @@ module vit_tb;
     ExpectedTile tile;
     ExpectedTask found;
     last_progress = cycle;
+    quiet_since = cycle;
 
     // A probe measures from the edge that takes the last tag beat of a tile to the edge that takes the
     // next shader word. The idle run sends one-quad tiles with resident planes into an idle block, with
@@ -604,10 +714,13 @@ module vit_tb;
     end
 
     // data word of the current task
-    // The data of a task whose fill failed is not specified, so only its framing is checked.
+    // The data of a task whose fill failed is not specified, so only its framing is checked. The
+    // expected header decides, so that a good task delivered with the error bit is checked in full.
     if (sink_words != 0 && !first) begin
-      if (sink_task != null && !sink_header[73] && data !== sink_task.words[sink_index]) begin
-        fail($sformatf("tile %0d task %s: word %0d wrong, %s", sink_tile.index, header_text(sink_header), sink_index,
+      if (sink_task != null && !sink_task.words[0][73] && data !== sink_task.words[sink_index] && !sink_wrong) begin
+        sink_wrong = 1'b1;
+        fail($sformatf("tile %0d task %s: word %0d wrong (the first in the task), %s", sink_tile.index,
+                       header_text(sink_header), sink_index,
                        data_text(sink_header, sink_index, data, sink_task.words[sink_index])));
       end
       sink_index++;
@@ -661,6 +774,7 @@ module vit_tb;
     // task header: tile by parity, task by tag and quad positions
     sink_header = data;
     sink_index = 1;
+    sink_wrong = 1'b0;
     sink_words = words_of(data);
     sink_task = null;
     sink_tile = null;
@@ -690,7 +804,8 @@ module vit_tb;
       return;
     end
     if (data !== found.words[0]) begin
-      fail($sformatf("tile %0d: %s, expected %s", sink_tile.index, header_text(data), header_text(found.words[0])));
+      fail($sformatf("tile %0d: %s, expected %s%s", sink_tile.index, header_text(data), header_text(found.words[0]),
+                     data[73] && !found.words[0][73] ? " (error bit on a task whose own read had no error)" : ""));
     end
     found.received = 1'b1;
     found.arrival = arrivals++;
@@ -765,6 +880,23 @@ module vit_tb;
         fail($sformatf("l2_arvalid %0d sh_valid %0d before any tile since reset", l2_arvalid, sh_valid));
       end
 
+      // status_idle falls only in the three cycles after a tag or R beat is taken
+      if (cycle - released_at >= 4 && idle_before && !status_idle && cycle - 1 - beat_cycle > 3) begin
+        fail($sformatf("status_idle fell at cycle %0d, %0d cycles after the last tag or R beat (cycle %0d)",
+                       cycle - 1, cycle - 1 - beat_cycle, beat_cycle));
+      end
+
+      // The read that the ahead beat is timed against must rise as planned, since the offset in the
+      // case file is taken from the block's latency.
+      if (ahead_state >= 2 && l2_arvalid && !arvalid_before && l2_araddr == ahead_address) begin
+        if (ahead_state != 4 || cycle - 1 != ahead_taken + ahead_lead || int'(l2_arid) != ahead_id) begin
+          fail($sformatf("case file: AR of %h rose at cycle %0d (%0d after the TILE packet) on ID %0d, not %0d edges after a beat on ID %0d (%s)",
+                         l2_araddr, cycle - 1, cycle - 1 - ahead_tile, l2_arid, ahead_lead, ahead_id,
+                         ahead_state == 4 ? $sformatf("taken at cycle %0d", ahead_taken) : "not taken"));
+        end
+        ahead_state = 0;
+      end
+
       // handshakes of this edge
       if (tag_valid && tag_ready) begin
         tag_transfer();
@@ -799,8 +931,13 @@ module vit_tb;
       if (!l2_rvalid || l2_rready) begin
         r_choose();
       end
+      // l2_arready stays low while a stray beat is timed against a waiting read, and while an ended
+      // read still has beats to send, so that those beats come before any later read on the ID.
+      if (stray_state == 3 && cycle >= stray_release) begin
+        stray_state = 0;
+      end
       ar_random = xorshift(ar_random);
-      next_arready = !spurious_pending && int'(ar_random % 100) < arready_percent;
+      next_arready = !spurious_pending && stray_state == 0 && !tail_pending() && int'(ar_random % 100) < arready_percent;
 
       // status_error only with a cause, and soon after it
       if (cycle - released_at >= 2) begin
@@ -814,17 +951,15 @@ module vit_tb;
         end
       end
 
-      // status_idle against the work in flight
+      // status_idle within eight cycles of the last transfer
       if (open_tiles() != 0 || jobs_active() != 0 || tag_valid || config_pending_since >= 0) begin
-        quiet_cycles = 0;
+        quiet_since = cycle;
         quiet_reported = 1'b0;
-      end else begin
-        quiet_cycles++;
       end
-      if (quiet_cycles > 64 && !quiet_reported && (!status_idle || sh_valid || l2_arvalid)) begin
+      if (cycle - quiet_since > 8 && !quiet_reported && (!status_idle || sh_valid || l2_arvalid)) begin
         quiet_reported = 1'b1;
-        fail($sformatf("no work in flight for 64 cycles, but status_idle %0d sh_valid %0d l2_arvalid %0d",
-                       status_idle, sh_valid, l2_arvalid));
+        fail($sformatf("no work in flight since cycle %0d, but status_idle %0d sh_valid %0d l2_arvalid %0d at cycle %0d",
+                       quiet_since, status_idle, sh_valid, l2_arvalid, cycle - 1));
       end
       for (int i = tile_head; i < tiles.size(); i++) begin
         if (tiles[i].started && !tiles[i].done && cycle - tiles[i].start_cycle > 8 && status_idle && !busy_reported) begin
@@ -860,6 +995,8 @@ module vit_tb;
 
     rst_previous = rst_n;
     seen_edge = 1'b1;
+    idle_before = status_idle;
+    arvalid_before = l2_arvalid;
   end
 
   // inputs change half a cycle after the monitor decides them
@@ -1082,9 +1219,24 @@ module vit_tb;
           refetch_allowed[address] = 1'b1;
         end
         "rlast": begin
-          void'($fscanf(file, "%h %d", address, value));
+          void'($fscanf(file, "%h %d %d", address, value, other));
           early_last[{address, 4'(value)}] = 1'b1;
+          early_extra[{address, 4'(value)}] = other;
           refetch_allowed[address] = 1'b1;
+        end
+        "stray": begin
+          void'($fscanf(file, "%h %d", address, value));
+          stray_address = address;
+          stray_cycles = value;
+          stray_state = 1;
+        end
+        "stray_ahead": begin
+          void'($fscanf(file, "%h %d %d %d", address, value, other, third));
+          ahead_address = address;
+          ahead_id = value;
+          ahead_offset = other;
+          ahead_lead = third;
+          ahead_state = 1;
         end
         "spurious": begin
           void'($fscanf(file, "%d", value));

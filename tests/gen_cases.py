@@ -18,6 +18,10 @@ from model.walker import EMPTY_TAG, form_tasks  # noqa: E402
 MASK40 = (1 << 40) - 1
 RECORD_PLANES = 16
 
+# cycles from the TILE packet of the stray case's second tile to the edge where l2_arvalid rises
+# for its missing record
+STRAY_READ_CYCLES = 529
+
 
 def fp32(value):
     return int(np.array([value], dtype=np.float32).view(np.uint32)[0])
@@ -175,10 +179,23 @@ class Case:
         self.failing.add(address)
         self.lines.append(f"rerror {address:010x} {beat} {resp}")
 
-    def early_last(self, tag, beat, base=None):
+    def early_last(self, tag, beat, extra=None, base=None):
+        """RLAST on an early beat, then extra beats on the ID (by default the rest of the record)."""
         address = self.address(tag, base)
         self.failing.add(address)
-        self.lines.append(f"rlast {address:010x} {beat}")
+        if extra is None:
+            extra = self.length - 1 - beat
+        self.lines.append(f"rlast {address:010x} {beat} {extra}")
+
+    def stray(self, tag, cycles):
+        """A beat with RLAST on the ID of the read of tag while its address waits, and l2_arready
+        high again cycles after it. The beat belongs to no read, so the record is not failing."""
+        self.lines.append(f"stray {self.address(tag):010x} {cycles}")
+
+    def stray_ahead(self, tag, read_id, offset, lead):
+        """A beat with RLAST on read_id, taken offset cycles after the next TILE packet, lead edges
+        before l2_arvalid rises for the read of tag on that ID."""
+        self.lines.append(f"stray_ahead {self.address(tag):010x} {read_id} {offset} {lead}")
 
     def slow(self, tag, cycles, base=None):
         self.lines.append(f"slow {self.address(tag, base):010x} {cycles}")
@@ -671,6 +688,95 @@ def random_case():
     return case
 
 
+def status():
+    case = Case("status", 12)
+    case.option("latency", 40)
+    other = 0x100
+    for tag in (0x30, 0x40):
+        case.store(tag, smooth_record(case.rng, 2, 0, (100.0, 100.0)))
+        case.store(tag, smooth_record(case.rng, 2, 1, (100.0, 100.0)), other)
+    layout = quads([(0x30, 3, 3, 0xF), (0x40, 4, 3, 0xF)])
+    case.tile(layout, 1, 1)
+    case.command("wait done 0")
+
+    # each configuration packet into an idle block, with time to settle after it
+    case.command("idle 50")
+    case.invalidate()
+    case.command("idle 50")
+    case.set_length(16)
+    case.command("idle 50")
+    case.set_base(other)
+    case.command("idle 50")
+    case.tile(layout, 2, 1)
+    case.command("wait done 0")
+    return case
+
+
+def stray():
+    case = Case("stray", 13)
+    case.option("latency", 40)
+    cached = [0x100, 0x200, 0x300, 0x400]
+    missing = 0x1000
+    for tag in cached + [missing]:
+        case.store(tag, smooth_record(case.rng, 15, 0, (100.0, 100.0)))
+    first = [(cached[i % 4], i, 0, 0xF) for i in range(8)]
+    second = list(first)
+    second[5] = (missing, 5, 0, 0xF)
+
+    # a beat on the ID of a read whose address waits for l2_arready
+    case.tile(quads(first), 1, 1)
+    case.command("wait done 0")
+    case.stray(missing, 20)
+    case.tile(quads(second), 2, 1)
+    case.command("wait done 0")
+
+    # a beat on the ID one edge before l2_arvalid rises for its read, and at that edge
+    for lead in (1, 0):
+        case.reset()
+        case.tile(quads(first), 1, 1)
+        case.command("wait done 0")
+        case.stray_ahead(missing, 0, STRAY_READ_CYCLES - lead, lead)
+        case.tile(quads(second), 2, 1)
+        case.command("wait done 0")
+    return case
+
+
+def reuse():
+    case = Case("reuse", 14)
+    case.option("latency", 300)
+    cached = [0x500, 0x501, 0x502, 0x503]
+    first, second = 0x510, 0x511
+    for tag in cached + [first, second]:
+        case.store(tag, smooth_record(case.rng, 2, 0, (100.0, 100.0)))
+
+    # Quad 100 misses first, its address waits and takes a stray beat, and quad 103 misses next.
+    # Taking the stray beat as the first read's end would free the ID while the subordinate still
+    # owes that read, and the next read on the ID would be filled with its record.
+    row = [(cached[i % 4], i, 6, 0xF) for i in range(16)]
+    case.tile(quads(row), 3, 3)
+    case.command("wait done 0")
+    row[4] = (first, 4, 6, 0xF)
+    row[7] = (second, 7, 6, 0xF)
+    case.stray(first, 20)
+    case.tile(quads(row), 4, 3)
+    case.command("wait done 0")
+
+    # Five reads, the first going out well ahead of the others. It ends with an early RLAST and two
+    # more beats on its ID once the other four have taken the remaining IDs or wait for one, so the
+    # next read goes out on that ID while those beats are in the R buffer.
+    case.reset()
+    case.option("latency", 40)
+    reads = list(range(0x600, 0x605))
+    for tag in reads:
+        case.store(tag, smooth_record(case.rng, int(case.rng.integers(1, 8)), int(tag & 1), (100.0, 100.0)))
+    case.slow(reads[0], 300)
+    for tag in reads[1:]:
+        case.slow(tag, 600)
+    case.early_last(reads[0], 5, 2)
+    case.tile(quads([(tag, i, 0, 0xF) for i, tag in enumerate(reads)]), 5, 3)
+    return case
+
+
 CASES = {
     "workload": workload,
     "strips": strips_case,
@@ -683,6 +789,9 @@ CASES = {
     "reset": reset_case,
     "reciprocal": reciprocal,
     "random": random_case,
+    "status": status,
+    "stray": stray,
+    "reuse": reuse,
 }
 
 
