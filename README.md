@@ -10,7 +10,11 @@ levels of clock gating.
 
 ![routed block](runs/route-13.png)
 
-The block is **not signed off**. Its latest closing run is route-13 (`runs/route-13.rst`): `make
+The block is **not signed off**. The figures below are route-13's, which was laid out from the RTL
+and constraints before commits 753a995 and 427ea8b. Those mend two RTL faults (`status_idle` fell
+again after a configuration packet had taken effect, and an R beat with no outstanding read was
+counted into the next read of its ID) and let mode `shift` time `scan_en`. No layout of the present
+RTL has finished yet. Route-13 (`runs/route-13.rst`) is `make
 signoff JOBS=8` in a clean checkout of b1de192 with an empty build folder, resumed at global route
 and at detailed route with unchanged flow inputs (commit 940ff1e's stages), from synthesis to GDS,
 views and the full `signoff` run (signoff 1.6d). Its block passes 25 checks, among them setup at
@@ -67,8 +71,11 @@ stage; the swap stage recovered it, but the estimate is the cause to fix before 
 
 ## RTL freeze
 
-The RTL is frozen at commit 0ca1fba, with one change since, which a failing test called for:
-commit dfc4f0a moves `sh_valid` to the free-running clock (gatesim, run route-2). At `LANES = 4` and 56% starting utilization it gives a core
+The RTL is frozen at commit 0ca1fba, with two changes since, each called for by a failing test:
+commit dfc4f0a moves `sh_valid` to the free-running clock (gatesim, run route-2), and commit
+753a995 keeps `status_idle` low until the parameter cache has taken a configuration clear and
+decides whether an R beat belongs to an outstanding read at the edge where it is taken (bench runs
+`status`, `stray` and `reuse`, which fail on the RTL before it). At `LANES = 4` and 56% starting utilization it gives a core
 of 245.54 x 153.36 um in a die of 249.86 x 157.68 um (`doc/plan.rst`, Floorplan and RTL freeze).
 From then on an RTL change needs a reason from a report, a review finding or a failing test.
 
