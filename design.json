@@ -65,10 +65,7 @@
       "+test=reset",
       "+test=reciprocal",
       "+test=random",
-      "+test=random +seed=5",
-      "+test=status",
-      "+test=stray",
-      "+test=reuse"
+      "+test=random +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

@@ -572,6 +572,14 @@ def control():
             case.beat(beat, True)
             case.tile(mesh(0x10), 10, 11)
         case.command("wait done 0")
+
+    # configuration packets into an idle block, then R beats with no outstanding read
+    case.reset()
+    configuration_when_idle(case)
+    case.reset()
+    stray_beats(case)
+    case.reset()
+    reused_ids(case)
     return case
 
 
@@ -688,8 +696,7 @@ def random_case():
     return case
 
 
-def status():
-    case = Case("status", 12)
+def configuration_when_idle(case):
     case.option("latency", 40)
     other = 0x100
     for tag in (0x30, 0x40):
@@ -709,11 +716,9 @@ def status():
     case.command("idle 50")
     case.tile(layout, 2, 1)
     case.command("wait done 0")
-    return case
 
 
-def stray():
-    case = Case("stray", 13)
+def stray_beats(case):
     case.option("latency", 40)
     cached = [0x100, 0x200, 0x300, 0x400]
     missing = 0x1000
@@ -738,11 +743,9 @@ def stray():
         case.stray_ahead(missing, 0, STRAY_READ_CYCLES - lead, lead)
         case.tile(quads(second), 2, 1)
         case.command("wait done 0")
-    return case
 
 
-def reuse():
-    case = Case("reuse", 14)
+def reused_ids(case):
     case.option("latency", 300)
     cached = [0x500, 0x501, 0x502, 0x503]
     first, second = 0x510, 0x511
@@ -774,7 +777,6 @@ def reuse():
         case.slow(tag, 600)
     case.early_last(reads[0], 5, 2)
     case.tile(quads([(tag, i, 0, 0xF) for i, tag in enumerate(reads)]), 5, 3)
-    return case
 
 
 CASES = {
@@ -789,9 +791,6 @@ CASES = {
     "reset": reset_case,
     "reciprocal": reciprocal,
     "random": random_case,
-    "status": status,
-    "stray": stray,
-    "reuse": reuse,
 }
 
 
