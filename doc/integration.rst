@@ -3,9 +3,10 @@ Varying iterator integration notes
 
 The varying iterator (``vit``) is delivered as one flat hard block on ASAP7, with one clock at
 1.0 GHz, eight SRAM macros inside, full scan and a single supply pair. The figures below come from
-run route-2 (the whole flow to GDS of the RTL of commit ``0ca1fba``) or runs route-5, route-7, route-11 and route-12 (the
-frozen RTL with its fix, commit ``dfc4f0a``, routed and repaired by Vt swaps), as each row says, and
-they will change with the closing run. The block is not signed off, and the open items are listed
+run route-2 (the whole flow to GDS of the RTL of commit ``0ca1fba``), runs route-5, route-7,
+route-11 and route-12 (the frozen RTL with its fix, commit ``dfc4f0a``, routed and repaired by Vt
+swaps) or run route-14 (the RTL of commit ``753a995`` laid out from synthesis, ``make signoff``
+of commit ``427ea8b``), as each row says. The block is not signed off, and the open items are listed
 at the end.
 
 Hand-off views
@@ -100,10 +101,10 @@ layers.
 The specification allows a static drop of at most 3% of the supply on each rail, and since the
 drops of the levels add, the block takes that 3% of the chip's budget, counted from its M9 pins.
 The chip grid must therefore keep its own drop up to those pins within the chip's budget less 3%.
-Sign-off's IR analysis of run route-12 measured 2.65% (18.5 mV) on VDD and 2.44% on VSS, worst
-at a delay buffer of the root tree near (71.4, 74.5) um, with each 256x128 macro
-drawing 4.0 mW and each 256x64 2.5 mW (route-2: 2.86% on VSS; route-5, on an earlier M8 pitch,
-4.70%). The same run gave 76.85 mW for the workload at TT (51.12 mW of it in the macros, from
+Sign-off's IR analysis of run route-14 measured 2.79% on VDD and 3.05% (21.3 mV) on VSS, over
+the limit, worst at a delay buffer of the root tree near (71.4, 86.9) um, with each 256x128 macro
+drawing 4.0 mW and each 256x64 2.5 mW (route-12: 2.65% on VDD and 2.44% on VSS; route-13: 2.67%
+at worst). The same run gave 76.81 mW for the workload at TT (51.11 mW of it in the macros, from
 their typical view), about 110 mA at 0.7 V.
 
 Clock
@@ -124,16 +125,16 @@ every corner.
      - macros (mean)
      - source
    * - SS
-     - 390.6 to 541.9 ps (436.2 ps)
-     - 363.3 ps
-     - ``make clock-tree`` on the final block of run route-12 (``make signoff``), extracted wires
+     - 335.4 to 454.0 ps (391.9 ps)
+     - 324.9 ps
+     - ``make clock-tree`` on the final block of run route-14 (``make signoff``), extracted wires
    * - TT
-     - 286.9 to 423.1 ps (323.5 ps)
-     - 268.8 ps
+     - 245.9 to 344.0 ps (289.0 ps)
+     - 240.5 ps
      - the same
    * - FF
-     - 230.3 to 357.8 ps (261.5 ps)
-     - 217.0 ps
+     - 194.6 to 282.7 ps (232.3 ps)
+     - 193.8 ps
      - the same
 
 The port budgets below count from the mean arrival at the registers, so a chip tree that balances
@@ -228,29 +229,28 @@ of the typical view.
 Open items
 ----------
 
-The following stand in ``signoff/pending``, with the figures of run route-13 (``make signoff`` of
-commit ``b1de192`` with the global-route stage of ``940ff1e``), whose sign-off run fails on the
-first two.
+The following stand in ``signoff/pending``, with the figures of run route-14 (``make signoff`` of
+commit ``427ea8b``), whose sign-off run fails on the first two.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
    * - item
-     - figure (run route-13)
-   * - port skew
-     - 20 of the parameter cache reader's port registers up to 98.8 ps after the registers' mean
-       clock arrival at SS (94.0 ps at TT, 91.5 ps at FF), against 50 ps
+     - figure (run route-14)
    * - hold at FF
-     - -1.65 ps on three paths into those registers, in both modes
+     - -2.99 ps on 16 paths from ``l2_rdata`` into the parameter cache reader's R buffer, in both
+       modes
+   * - IR drop
+     - 3.05% on VSS, against 3%
    * - clock tree
-     - register insertion 436.0 ps and skew 159.1 ps at SS, against the plan's 350 ps and 50 ps
+     - register insertion 391.9 ps and skew 118.6 ps at SS, against the plan's 350 ps and 50 ps
 
 These are open for integration as well:
 
-- The reader's ``l2_`` port registers are clocked later than the block's other port registers,
-  so until the ECO closes the port skew, the budgets of the L2 read port (``l2_rvalid`` among
-  them) hold against a mean that those registers miss by up to 98.8 ps.
+- Until the hold misses are closed, ``l2_rdata`` needs its data held about 3 ps longer after the
+  clock edge at FF than the 0 ps minimum input delay allows.
+- The block's VSS drop takes slightly more than its 3% of the chip's budget.
 - The clock tree misses the plan's targets, so the chip's tree balances to a later and wider pin
   than planned.
 - Hold at the block's outputs is optimistic on the timing models, as described under hand-off

@@ -116,7 +116,7 @@ on the parasitics of the stage named. Cell counts and areas leave out taps and t
 Records: ``place-1.rst``, ``lane-count.rst`` (place-2 and its two-lane twin), ``place-3.rst``,
 ``place-4.rst``, ``route-1.rst``, ``route-2.rst`` (with the first full sign-off run), ``route-3.rst`` (the closing run's first attempt, through global route),
 ``route-4.rst`` (the closing run of the flow of ``9781885``), ``route-5.rst`` (the closing run of
-the present flow, whose sign-off figures ``signoff.csv`` holds, written by ``signoff run --record``). place-5 is the parameter cache change that the cache's commit message describes
+the flow of its day). place-5 is the parameter cache change that the cache's commit message describes
 (registered C2 miss and entered-slot mask).
 Later records: ``route-6.rst``, ``route-7.rst`` (the block with the swap stage of ``f9995a7``
 that missed only the VSS drop), ``route-8.rst`` (the macro grid without halo) and ``route-9.rst``
@@ -128,6 +128,8 @@ their figures are in those records. ``estimates-11.rst`` compares the tree-stage
 wire estimates with route-11's extraction, ``tree-12.rst`` holds the tree-stage trials on route-12's
 placement (padding below the unit gates, the parameter cache's unit gate cloned), and
 ``route-12.rst`` the closing run of ``e1cf5c0``, ``trial-13.rst`` the stage trials on its placement, and
-``route-13.rst`` the closing run of ``b1de192`` with the global-route stage of ``940ff1e``.
+``route-13.rst`` the closing run of ``b1de192`` with the global-route stage of ``940ff1e``, and
+``route-14.rst`` the closing run of ``427ea8b`` (the mended RTL and the shift-mode timing of
+``scan_en``), whose sign-off figures ``signoff.csv`` holds, written by ``signoff run --record``.
 ``bench-3.rst`` records a testbench run (mutant survivors, reset tests and the strips goal), which
 builds no layout and so has no row here.

@@ -8,66 +8,57 @@ as FP16 or FP32 into double-buffered shader input buffers that a shader core rea
 valid/ready. It is one flat block on ASAP7 at 1.0 GHz with eight SRAM macros, full scan and three
 levels of clock gating.
 
-![routed block](runs/route-13.png)
+![routed block](runs/route-14.png)
 
-The block is **not signed off**. The figures below are route-13's, which was laid out from the RTL
-and constraints before commits 753a995 and 427ea8b. Those mend two RTL faults (`status_idle` fell
-again after a configuration packet had taken effect, and an R beat with no outstanding read was
-counted into the next read of its ID) and let mode `shift` time `scan_en`. No layout of the present
-RTL has finished yet. Route-13 (`runs/route-13.rst`) is `make
-signoff JOBS=8` in a clean checkout of b1de192 with an empty build folder, resumed at global route
-and at detailed route with unchanged flow inputs (commit 940ff1e's stages), from synthesis to GDS,
-views and the full `signoff` run (signoff 1.6d). Its block passes 25 checks, among them setup at
-every corner (SS +3.35 ps), slew, routing, drc, lvs, ir (2.67%), gatesim, equiv, rtl, power,
-macros and mutants, and the own views check (0.47 ps). Route-12's two misses, setup on a
-port-fed clock gate's enable and slew on the parameter cache queue, are closed: the port-fed
-gates now move down their subtree and lost at most 13.7 ps from global route to extraction, and
-no queue pin came near the limit. It misses the port skew limit on 20 of the parameter cache
-reader's port registers (98.8 ps from the mean at SS, against 50 ps) and hold at FF on three
-paths into them (-1.65 ps). Their clock nets carry 77 to 100 ps of wire each, which the
-global-route stage lists but no longer buffers (six of seven tries with buffers there stopped
-with EST-0104) and which Vt swaps cannot make up. The ECO of `make eco`, which buffers such
-branches on the extracted wires and repairs hold, was started on route-13's block and has not
-finished. These misses stand in `signoff/pending` with their causes. The ECO's own route stopped
-with DRT-1231 (a pin without an access point) in earlier runs, which stands as a `tool:` row, and
-`flow/access_check.tcl`, which finds such wires for the ECO to route again, stands in for it. The
-macros have a typical Liberty view only, so every timing and power figure that includes them is an
-estimate.
+The block is **not signed off**. Its latest closing run is route-14 (`runs/route-14.rst`): `make
+signoff JOBS=8` in a clean checkout of commit 427ea8b with an empty build folder, in one go from
+synthesis to GDS, views and the full `signoff` run (signoff 1.6d). It lays out the RTL of commit
+753a995, which mends two faults (`status_idle` fell again after a configuration packet had taken
+effect, and an R beat with no outstanding read was counted into the next read of its ID), with mode
+`shift` timing `scan_en` (commit 427ea8b). Later commits change the testbench, the documents and
+comments in `flow/`, and no stage's commands. Its block passes 24 checks, among them setup at every
+corner in both modes (SS +4.6 ps; `scan_en` in shift at least +3,052 ps), port skew (37.5 ps at SS
+against 50, route-13's miss), slew, routing, drc, lvs, gatesim, equiv, rtl, power and mutants.
+`clocks` failed only on the port skew row of `signoff/pending`, which is removed. It misses hold at
+FF on 16 paths from `l2_rdata` into the parameter cache reader's R buffer (-2.99 ps, both modes),
+and the static IR drop of VSS (3.05% against 3%, route-13 2.67% on the same grid). Both stand in
+`signoff/pending` with their causes as far as they were traced. The `record` check also fails:
+`runs/signoff.csv` held an earlier run's figures, and this run's wire length, timed endpoints and
+exceptions differ from them by more than 2%. The macros have a typical Liberty view only, so every
+timing and power figure that includes them is an estimate.
 
-Route-13 also showed two faults of the flow. The swap stage's hold swaps could take a net over
-the slew limit after its slew step (one scan flop's net went to 317.2 ps), so `flow/swap.tcl` now
-undoes a hold swap that takes a pin of the cell's outputs over 290 ps. And the global route's
-estimate is optimistic on long M6 and M7 wires in the parameter cache (17 to 42% less wire
-capacitance than extracted, at matching lengths), which took setup to -82.7 ps before the swap
-stage; the swap stage recovered it, but the estimate is the cause to fix before the next run.
+The ECO with buffers (`make eco`, `flow/eco.tcl` and `flow/access_check.tcl`, with `make trim`)
+was not run on route-14's block. Those scripts stay in the tree, outside CI and outside `make
+signoff` (which finishes the swap stage's block), and run at this commit. Their own route stopped
+with DRT-1231 (a pin without an access point) in earlier runs, which stands as a `tool:` row.
 
 ## Targets and results
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack at least 0 | +3.35 ps (TT +129.6, FF +183.3) | full `signoff`, run route-13 |
-| hold at SS, TT, FF | slack at least 0 | +5.75, +6.50, -1.65 ps, both modes (FF missed on 3 endpoints) | full `signoff`, run route-13 |
-| slew | 320 ps (Liberty) | no pin over (worst 317.2 ps on `make slew-nets` at SS) | full `signoff` and `make slew-nets`, run route-13 |
-| routing, DRC, LVS | clean | 0 router violations, DRC deck and LVS pass | full `signoff`, run route-13 |
-| die area, fixed at RTL freeze | 39,390 to 39,400 um2 | 39,397.6 um2 (249.858 x 157.68 um) | full `signoff`, run route-13 |
-| cycles per tile, four full tiles, eight FP32 varyings | at most 2,600 | 2,493.8 | bench `workload`, full `signoff`, run route-13 |
-| cycles per tile, eight vertical strips | at most 2,600 | 2,272.2 | bench `strips`, full `signoff`, run route-13 |
+| core clock, setup at SS | 1.0 GHz, slack at least 0 | +4.6 ps (TT +133.4, FF +197.4) | full `signoff`, run route-14 |
+| hold at SS, TT, FF | slack at least 0 | +2.2, +4.1, -2.99 ps, both modes (FF missed on 16 endpoints) | full `signoff`, run route-14 |
+| slew | 320 ps (Liberty) | no pin over | full `signoff` (electrical), run route-14 |
+| routing, DRC, LVS | clean | 0 router violations, DRC deck and LVS pass | full `signoff`, run route-14 |
+| die area, fixed at RTL freeze | 39,390 to 39,400 um2 | 39,397.6 um2 (249.858 x 157.68 um) | full `signoff`, run route-14 |
+| cycles per tile, four full tiles, eight FP32 varyings | at most 2,600 | 2,493.8 | bench `workload`, full `signoff`, run route-14 |
+| cycles per tile, eight vertical strips | at most 2,600 | 2,272.2 | bench `strips`, full `signoff`, run route-14 |
 | hit latency, run formed to first shader-buffer write | at most 28 cycles | 24, FP32 and FP16 | `make hit-latency`, run route-13 |
-| flops behind clock gates | at least 92% | 99.45% | `make clock-gating`, run route-13 |
-| SLVT share of cells | at most 32% | 0.45% | `make vt-share`, run route-13 |
-| starting utilization | 56% | 56% at the floorplan, 62.81% routed | `make utilization`, run route-13 |
-| idle standard-cell power, at SS | at most 15% of full | 13.0% at SS (2.880 mW), 5.8% at TT | `make final-measure`, run route-13 (extracted wires) |
-| partial-load standard-cell power, at SS | at most 40% of full | 39.0% at SS (8.613 mW), 34.9% at TT | `make final-measure`, run route-13 (extracted wires) |
-| total power, workload | | 76.94 mW, 51.12 mW of it in the macros (estimate) | full `signoff`, run route-13 |
-| static IR drop per rail | at most 3% | 2.67% at worst | full `signoff`, run route-13 |
-| clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | 98.8 ps at SS, 94.0 TT, 91.5 FF, 20 of 696 over (missed); slowest clock edge 41.9 ps at TT | full `signoff` and `make clock-tree`, run route-13 |
-| clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 436.0 ps, 159.1 ps (missed) | `make clock-tree`, run route-13 |
-| flat timing of the one level, every mode and corner | slack at least 0 | hold -1.7 ps at FF in both modes (missed); setup +3.3 ps at SS | `make flat-timing`, run route-13 |
+| flops behind clock gates | at least 92% | 99.44% | `make clock-gating`, run route-14 |
+| SLVT share of cells | at most 32% | 0.39% | `make vt-share`, run route-14 |
+| starting utilization | 56% | 56% at the floorplan, 62.43% routed | `make utilization`, run route-14 |
+| idle standard-cell power, at SS | at most 15% of full | 12.8% at SS (2.822 mW), 5.7% at TT | `make final-measure`, run route-14 (extracted wires) |
+| partial-load standard-cell power, at SS | at most 40% of full | 38.8% at SS (8.533 mW), 34.8% at TT | `make final-measure`, run route-14 (extracted wires) |
+| total power, workload | | 76.81 mW, 51.11 mW of it in the macros (estimate) | full `signoff`, run route-14 |
+| static IR drop per rail | at most 3% | VSS 3.05% (missed), VDD 2.79% | full `signoff`, run route-14 |
+| clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | 37.5 ps at SS, 29.2 TT, 24.2 FF, none over; slowest clock edge 29.0 ps at TT | full `signoff` and `make clock-tree`, run route-14 |
+| clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 391.9 ps, 118.6 ps (missed) | `make clock-tree`, run route-14 |
+| flat timing of the one level, every mode and corner | slack at least 0 | hold -3.7 ps at FF in both modes, 22 endpoints (missed); setup +4.6 ps at SS | `make flat-timing`, run route-14 |
 | hand-off views read back, port timing against flat | within 5 ps | SS 0.47, TT 0.43, FF 0.44 ps | `make views-check`, run route-13 |
-| final netlist against the RTL | matches | every register proved | `signoff` (rtl), run route-13 |
+| final netlist against the RTL | matches | every register proved | `signoff` (rtl), run route-14 |
 | reciprocal monotonic, within one ulp | | yes, 0.52 ulp worst | `make model-check` |
-| bench mutants caught | 85% of all, 70% of control | 96.7%, 95% (two survivors, argued in runs/bench-3.rst) | `signoff --only ...,mutants`, run bench-4 |
-| line and branch coverage | 90% | 100%, 100% | `signoff --only ...,coverage`, run bench-4 |
+| bench mutants caught | 85% of all, 70% of control | 96.7%, 95% (two survivors, argued in runs/bench-3.rst) | `signoff --only ...,mutants` in CI of commit ab94e0c |
+| line and branch coverage | 90% | 100%, 100% | `signoff --only ...,coverage` in CI of commit ab94e0c |
 
 ## RTL freeze
 
@@ -109,8 +100,10 @@ cell), the netlist, SPEF and SDC.
 The tools are those of the machine: `signoff` (the sign-off command this project is held to, and
 the only judge of sign-off), Yosys with `read_slang`, OpenROAD, KLayout's Python module
 (`$PYTHON_EXE`), Verilator, Icarus Verilog, Python 3 with NumPy, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. `make signoff` took 3 hours 41 minutes on 15 cores in run route-12, 91 minutes
-of them in detailed routing, and up to 37 GB of memory; on this machine route-13's detailed route alone took 3 hours 15 minutes (38 GB), and on a busier machine (route-6) the whole run took seven.
+OpenROAD-flow-scripts under `$FLOW_HOME`. In run route-14, `make signoff` took 5 hours 36 minutes
+on 15 cores from synthesis to the end of the `signoff` run, 2 hours 22 minutes of them in detailed
+routing, and up to 36.4 GB of memory. Route-12's took 3 hours 41 minutes, and route-13's detailed
+route alone 3 hours 15 minutes.
 
 ## Layout of the repository
 
