@@ -158,6 +158,10 @@ the two would not write the same folders).
    POWER PASS
    CLOCK TREE FAIL: 3 corners          (SS: insertion 391.9 ps, skew 118.6 ps; port registers 37.5 ps)
    FLAT TIMING FAIL: 6 mode and corner sessions   (hold -3.7 ps at FF in func and shift, 22 endpoints)
+   HIT LATENCY PASS: 24 cycles over 9 idle hits in FP32 and FP16 (limit 28)
+   VIEWS CHECK PASS   (worst 0.38 ps at SS and TT, 0.36 ps at FF)
+
+``make final-measure`` took 55.5 minutes, beside the ``signoff`` run.
 
 Flat timing in sta reads the same 16 reader inputs as sign-off and six more at FF, 0.7 ps worse
 (-3.7 against -2.99 ps). Setup is +4.6 ps at SS in func and +3,052.2 ps in shift.

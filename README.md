@@ -43,7 +43,7 @@ with DRT-1231 (a pin without an access point) in earlier runs, which stands as a
 | die area, fixed at RTL freeze | 39,390 to 39,400 um2 | 39,397.6 um2 (249.858 x 157.68 um) | full `signoff`, run route-14 |
 | cycles per tile, four full tiles, eight FP32 varyings | at most 2,600 | 2,493.8 | bench `workload`, full `signoff`, run route-14 |
 | cycles per tile, eight vertical strips | at most 2,600 | 2,272.2 | bench `strips`, full `signoff`, run route-14 |
-| hit latency, run formed to first shader-buffer write | at most 28 cycles | 24, FP32 and FP16 | `make hit-latency`, run route-13 |
+| hit latency, run formed to first shader-buffer write | at most 28 cycles | 24, FP32 and FP16 | `make hit-latency`, run route-14 |
 | flops behind clock gates | at least 92% | 99.44% | `make clock-gating`, run route-14 |
 | SLVT share of cells | at most 32% | 0.39% | `make vt-share`, run route-14 |
 | starting utilization | 56% | 56% at the floorplan, 62.43% routed | `make utilization`, run route-14 |
@@ -54,7 +54,7 @@ with DRT-1231 (a pin without an access point) in earlier runs, which stands as a
 | clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | 37.5 ps at SS, 29.2 TT, 24.2 FF, none over; slowest clock edge 29.0 ps at TT | full `signoff` and `make clock-tree`, run route-14 |
 | clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 391.9 ps, 118.6 ps (missed) | `make clock-tree`, run route-14 |
 | flat timing of the one level, every mode and corner | slack at least 0 | hold -3.7 ps at FF in both modes, 22 endpoints (missed); setup +4.6 ps at SS | `make flat-timing`, run route-14 |
-| hand-off views read back, port timing against flat | within 5 ps | SS 0.47, TT 0.43, FF 0.44 ps | `make views-check`, run route-13 |
+| hand-off views read back, port timing against flat | within 5 ps | SS 0.38, TT 0.38, FF 0.36 ps | `make views-check`, run route-14 |
 | final netlist against the RTL | matches | every register proved | `signoff` (rtl), run route-14 |
 | reciprocal monotonic, within one ulp | | yes, 0.52 ulp worst | `make model-check` |
 | bench mutants caught | 85% of all, 70% of control | 96.7%, 95% (two survivors, argued in runs/bench-3.rst) | `signoff --only ...,mutants` in CI of commit ab94e0c |
