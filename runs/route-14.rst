@@ -139,7 +139,10 @@ stray beat's N, so the present bench catches it. CI on ``ab94e0c`` drew other mu
 
 The ``record`` figures in ``runs/signoff.csv`` came from an earlier run. Wire length (652,063
 against 685,579 um), timed endpoints (70,011 against 56,154) and exceptions (1 against 2) moved
-by more than 2%, the last two with the shift mode's constraints.
+by more than 2%, the last two with the shift mode's constraints. They were recorded again from
+this block by ``signoff run --only exceptions,constrained,slack,routing,power,size --record`` in
+the same checkout, with the pending rows of commit ``5e6b124`` copied in (the figures do not depend
+on them). Cell area and the bench figures were left as recorded, within 2% of this run's.
 
 Own measurements
 ----------------

@@ -13,11 +13,11 @@ vit,cell_area_um2,13910
 vit,core_area_um2,37655.7
 vit,die_area_um2,39397.6
 vit,excepted_endpoints,0
-vit,exceptions,2
-vit,hold_slack_ns,-0.002334
+vit,exceptions,1
+vit,hold_slack_ns,-0.002992
 vit,period_ns,1
-vit,power_mw,77.6219
-vit,setup_slack_ns,0.000524
-vit,synth_cells,84610
-vit,timed_endpoints,56154
-vit,wire_length_um,685579
+vit,power_mw,76.8064
+vit,setup_slack_ns,0.004621
+vit,synth_cells,84626
+vit,timed_endpoints,70011
+vit,wire_length_um,652063

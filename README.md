@@ -24,8 +24,9 @@ FF on 16 paths from `l2_rdata` into the parameter cache reader's R buffer (-2.99
 and the static IR drop of VSS (3.05% against 3%, route-13 2.67% on the same grid). Both stand in
 `signoff/pending` with their causes as far as they were traced. The `record` check also fails:
 `runs/signoff.csv` held an earlier run's figures, and this run's wire length, timed endpoints and
-exceptions differ from them by more than 2%. The macros have a typical Liberty view only, so every
-timing and power figure that includes them is an estimate.
+exceptions differ from them by more than 2%. The file is now recorded from route-14's block. The
+macros have a typical Liberty view only, so every timing and power figure that includes them is an
+estimate.
 
 The ECO with buffers (`make eco`, `flow/eco.tcl` and `flow/access_check.tcl`, with `make trim`)
 was not run on route-14's block. Those scripts stay in the tree, outside CI and outside `make
