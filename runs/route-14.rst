@@ -28,9 +28,10 @@ Stage times
    swap           647.9 s     3.91 GB
    finish          18.0 s
    views          200.0 s, then 111.8, 110.3 and 103.9 s for the SS, TT and FF models
-   signoff      SIGNOFF_SECONDS
+   signoff      about 2,330 s          (signoff 1.6d, -j 8)
 
-CTS and the first global-route round shared the machine with two CI runs, niced.
+The stages from synthesis to the first global-route round shared the machine with three CI runs,
+niced.
 
 The RTL change
 --------------
@@ -112,19 +113,21 @@ Sign-off of the swap stage's block
    SIGNOFF FAIL vit (not signed off): 24 passed; failed: ir, clocks, record; open: slack
 
 Setup is met at every corner in both modes (func: SS +4.6, TT +133.4, FF +197.4 ps). In mode
-``shift`` the worst setup path now starts at ``scan_en`` and reaches a clock gate's test enable
-with 3,052 ps to spare at SS, against the tester's 4 ns budget and the 10 ns period. None of the
-16 hold misses starts at ``scan_en``. Port skew is met (the clock tree script reads 37.5 ps at SS
-against 50, route-13 98.8 ps), so its pending row is removed. Why the reader's registers are now
-within the limit was not traced beyond the figures. drc, lvs, routing, equiv, rtl, gatesim, power (76.81 mW for the
-workload, 51.11 mW of it in the macros, an estimate), electrical and the rest pass.
+``shift`` the worst setup path now starts at ``scan_en`` and reaches a clock gate's test enable with
+3,052 ps to spare at SS, against the tester's 4 ns budget and the 10 ns period. The shift mode's 16
+hold misses have func's count and total (14.0 ps), where ``scan_en`` is held at 0. Port skew is met
+(the clock tree script reads 37.5 ps at SS against 50, route-13 98.8 ps), so its pending row is
+removed. Why the reader's registers are now within the limit was not traced beyond the figures. drc,
+lvs, routing, equiv, rtl, gatesim, power (76.81 mW for the workload, 51.11 mW of it in the macros,
+an estimate), electrical and the rest pass.
 
 The hold misses are all port paths into the reader's R buffer. ``l2_rdata[12]`` reaches
 ``entry_data[140]`` through ``hold8062`` (``BUFx2`` RVT) and ``input33`` at 250.7 ps at FF, and the
 register's clock comes through the moved gate copy ``gateclone_70911_7`` at 242.5 ps, 26.9 ps after
 the mean that the port budgets count from, so the path is 3.0 ps short. The swap stage's own
-timing read -1.96 ps there after its RVT swaps, and sign-off reads 1 ps more. A delay cell on
-each of these inputs would close them, which the ECO with buffers does and the swap stage cannot.
+timing read -1.96 ps at worst after its RVT swaps, and sign-off reads 1 ps more. Hold repair with
+buffers on these inputs is what the ECO with buffers does and the swap stage cannot; it was not run
+on this block.
 
 The IR drop of VSS rose from route-13's 2.67% to 3.05% on the same grid, at the clock root's delay
 buffer ``delaybuf_182_clk``. Where the drop comes from beyond that point (the placement of the
