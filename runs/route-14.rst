@@ -170,7 +170,8 @@ the two would not write the same folders).
 ``make final-measure`` took 55.5 minutes, beside the ``signoff`` run.
 
 Flat timing in sta reads the same worst path as sign-off (``l2_rdata[12]`` to ``entry_data[140]``),
-0.7 ps worse (-3.7 against -2.99 ps), and 22 endpoints short against sign-off's 16. Setup is +4.6 ps at SS in func and +3,052.2 ps in shift.
+0.7 ps worse (-3.7 against -2.99 ps), and 22 endpoints short against sign-off's 16. Setup is +4.6 ps
+at SS in func and +3,052.2 ps in shift.
 
 Power at three loads (``make handoff-power`` within ``make final-measure``, extracted wires),
 standard cells, in mW:
