@@ -171,10 +171,54 @@ $(BUILD)/$(TRIM_STAGE)/vit.odb: $(BUILD)/$(TRIM_STAGE)/inputs.sha
 
 trim: $(BUILD)/$(TRIM_STAGE)/vit.odb
 
+# ECO on the swap stage's block (eco/, run route-15): clock cells that drop
+# too much along a rail end move beside its via stack, and port inputs into
+# late-clocked registers get a delay buffer. The touched nets are routed in a
+# scratch database around the kept wires and copied back, the block is
+# extracted, and the Vt swaps run once more on it (eco_trim).
+run_eco = /usr/bin/time -f "%e s, %M kB" -o $(@D)/time.txt \
+	$(OPENROAD) -no_init -no_splash -threads $(or $(2),4) -exit -log $(@D)/$(1).log eco/$(1).tcl
+
+eco_edit_inputs := flow/config.tcl eco/edit.tcl flow/spef_drop.py constraints/func.sdc $(BUILD)/swap/vit.odb
+
+$(BUILD)/eco_edit/inputs.sha: $(eco_edit_inputs) FORCE
+	$(record_inputs)
+
+$(BUILD)/eco_edit/vit.odb $(BUILD)/eco_edit/vit.def $(BUILD)/eco_edit/touched_nets.txt &: $(BUILD)/eco_edit/inputs.sha
+	ECO_FROM=swap ECO_STAGE=eco_edit $(call run_eco,edit)
+
+eco_route_inputs := flow/config.tcl eco/route.py $(BUILD)/eco_edit/vit.odb $(BUILD)/eco_edit/vit.def $(BUILD)/eco_edit/touched_nets.txt
+
+$(BUILD)/eco_route/inputs.sha: $(eco_route_inputs) FORCE
+	$(record_inputs)
+
+$(BUILD)/eco_route/vit.odb $(BUILD)/eco_route/drc.rpt &: $(BUILD)/eco_route/inputs.sha
+	ECO_FROM=eco_edit ECO_STAGE=eco_route /usr/bin/time -f "%e s, %M kB" -o $(@D)/time.txt \
+	  $(OPENROAD) -python -no_splash -exit eco/route.py >$(@D)/route.log 2>&1 || { tail -n 20 $(@D)/route.log; exit 1; }
+
+$(BUILD)/eco_route/extract.sha: flow/config.tcl eco/extract.tcl constraints/func.sdc $(BUILD)/eco_route/vit.odb FORCE
+	$(record_inputs)
+
+$(BUILD)/eco_route/vit.spef: $(BUILD)/eco_route/extract.sha
+	ECO_STAGE=eco_route $(call run_eco,extract)
+
+eco_trim_inputs := flow/config.tcl flow/swap.tcl constraints/func.sdc $(BUILD)/eco_route/vit.odb $(BUILD)/eco_route/vit.spef
+
+$(BUILD)/eco_trim/inputs.sha: $(eco_trim_inputs) FORCE
+	$(record_inputs)
+
+$(BUILD)/eco_trim/vit.odb: $(BUILD)/eco_trim/inputs.sha
+	SWAP_FROM=eco_route SWAP_STAGE=eco_trim $(call run_openroad,swap)
+
+.PHONY: eco-edit eco-route eco-trim
+eco-edit: $(BUILD)/eco_edit/vit.odb
+eco-route: $(BUILD)/eco_route/vit.spef
+eco-trim: $(BUILD)/eco_trim/vit.odb
+
 # fill, final database, GDS and hand-off views. Finish takes the block of the
-# Vt-swap ECO, which needs no reroute (run route-5); FINISH_FROM=eco takes the
-# ECO with buffers instead, and FINISH_FROM=route the detailed route's block.
-FINISH_FROM ?= swap
+# ECO above; FINISH_FROM=swap takes the swap stage's block, FINISH_FROM=eco
+# the ECO with buffers, and FINISH_FROM=route the detailed route's block.
+FINISH_FROM ?= eco_trim
 export FINISH_FROM
 finish_inputs := flow/config.tcl flow/finish.tcl $(BUILD)/$(FINISH_FROM)/vit.odb
 
@@ -395,7 +439,7 @@ final_measure := MEASURE_STAGE=final TREE_STAGE=final $(handoff_power) \
 signoff:
 	$(MAKE) finish views
 	status=0; \
-	$(SIGNOFF) run signoff/vit.toml -j $(JOBS) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run signoff/vit-eco.toml -j $(JOBS) --out build/signoff/full || status=1; \
 	$(MAKE) final-measure || status=1; \
 	exit $$status
 

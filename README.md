@@ -66,8 +66,8 @@ with DRT-1231 (a pin without an access point) in earlier runs, which stands as a
 The RTL is frozen at commit 0ca1fba, with two changes since, each called for by a failing test:
 commit dfc4f0a moves `sh_valid` to the free-running clock (gatesim, run route-2), and commit
 753a995 keeps `status_idle` low until the parameter cache has taken a configuration clear and
-decides whether an R beat belongs to an outstanding read at the edge where it is taken (bench runs
-`status`, `stray` and `reuse`, which fail on the RTL before it). At `LANES = 4` and 56% starting utilization it gives a core
+decides whether an R beat belongs to an outstanding read at the edge where it is taken (bench run
+`control`, whose last sections fail on the RTL before it). At `LANES = 4` and 56% starting utilization it gives a core
 of 245.54 x 153.36 um in a die of 249.86 x 157.68 um (`doc/plan.rst`, Floorplan and RTL freeze).
 From then on an RTL change needs a reason from a report, a review finding or a failing test.
 
