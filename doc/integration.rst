@@ -5,9 +5,9 @@ The varying iterator (``vit``) is delivered as one flat hard block on ASAP7, wit
 1.0 GHz, eight SRAM macros inside, full scan and a single supply pair. The figures below come from
 run route-2 (the whole flow to GDS of the RTL of commit ``0ca1fba``), runs route-5, route-7,
 route-11 and route-12 (the frozen RTL with its fix, commit ``dfc4f0a``, routed and repaired by Vt
-swaps) or run route-14 (the RTL of commit ``753a995`` laid out from synthesis, ``make signoff``
-of commit ``427ea8b``), as each row says. The block is not signed off, and the open items are listed
-at the end.
+swaps), run route-14 (the RTL of commit ``753a995`` laid out from synthesis, ``make signoff``
+of commit ``427ea8b``) or run route-15 (the ECO of ``eco/`` at commit ``818486e`` on route-14's
+block), as each row says. The block is not signed off, and the open items are listed at the end.
 
 Hand-off views
 --------------
@@ -101,11 +101,12 @@ layers.
 The specification allows a static drop of at most 3% of the supply on each rail, and since the
 drops of the levels add, the block takes that 3% of the chip's budget, counted from its M9 pins.
 The chip grid must therefore keep its own drop up to those pins within the chip's budget less 3%.
-Sign-off's IR analysis of run route-14 measured 2.79% on VDD and 3.05% (21.3 mV) on VSS, over
-the limit, worst at a delay buffer of the root tree near (71.4, 86.9) um, with each 256x128 macro
-drawing 4.0 mW and each 256x64 2.5 mW (route-12: 2.65% on VDD and 2.44% on VSS; route-13: 2.67%
-at worst). The same run gave 76.81 mW for the workload at TT (51.11 mW of it in the macros, from
-their typical view), about 110 mA at 0.7 V.
+Sign-off's IR analysis of run route-15 measured 2.38% on VDD and 2.11% on VSS, worst among the
+delay buffers of the shader buffers' channel near (214.4, 104.5) um, with each 256x128 macro
+drawing 4.0 mW and each 256x64 2.5 mW (route-14: 2.79% on VDD and 3.05% on VSS, with a root delay
+buffer at the far end of a rail in the plane banks' channel, which the ECO moved). The same run gave
+76.80 mW for the workload at TT (51.11 mW of it in the macros, from their typical view), about
+110 mA at 0.7 V.
 
 Clock
 -----
@@ -125,15 +126,15 @@ every corner.
      - macros (mean)
      - source
    * - SS
-     - 335.4 to 454.0 ps (391.9 ps)
-     - 324.9 ps
-     - ``make clock-tree`` on the final block of run route-14 (``make signoff``), extracted wires
+     - 335.4 to 453.1 ps (391.9 ps)
+     - 324.8 ps
+     - ``make clock-tree`` on the final block of run route-15, extracted wires
    * - TT
-     - 245.9 to 344.0 ps (289.0 ps)
+     - 245.9 to 343.3 ps (289.0 ps)
      - 240.5 ps
      - the same
    * - FF
-     - 194.6 to 282.7 ps (232.3 ps)
+     - 194.6 to 282.2 ps (232.3 ps)
      - 193.8 ps
      - the same
 
@@ -229,28 +230,25 @@ of the typical view.
 Open items
 ----------
 
-The following stand in ``signoff/pending``, with the figures of run route-14 (``make signoff`` of
-commit ``427ea8b``), whose sign-off run fails on the first two.
+The following stand in ``signoff/pending``, with the figures of run route-15 (the ECO on
+route-14's block), whose sign-off run fails on the first two.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
    * - item
-     - figure (run route-14)
-   * - hold at FF
-     - -2.99 ps on 16 paths from ``l2_rdata`` into the parameter cache reader's R buffer, in both
-       modes
-   * - IR drop
-     - 3.05% on VSS, against 3%
+     - figure (run route-15)
+   * - routing
+     - 63 corner spacing markers, each between a wire that the ECO routed again and a kept one
+   * - DRC deck
+     - 16 corner-to-corner markers on M2 and M3, at the same places
    * - clock tree
-     - register insertion 391.9 ps and skew 118.6 ps at SS, against the plan's 350 ps and 50 ps
+     - register insertion 391.9 ps and skew 117.8 ps at SS, against the plan's 350 ps and 50 ps
 
 These are open for integration as well:
 
-- Until the hold misses are closed, ``l2_rdata`` needs its data held about 3 ps longer after the
-  clock edge at FF than the 0 ps minimum input delay allows.
-- The block's VSS drop takes slightly more than its 3% of the chip's budget.
+- The GDS breaks the corner spacing rule at those places until the ECO's route is mended.
 - The clock tree misses the plan's targets, so the chip's tree balances to a later and wider pin
   than planned.
 - Hold at the block's outputs is optimistic on the timing models, as described under hand-off

@@ -130,6 +130,7 @@ placement (padding below the unit gates, the parameter cache's unit gate cloned)
 ``route-12.rst`` the closing run of ``e1cf5c0``, ``trial-13.rst`` the stage trials on its placement, and
 ``route-13.rst`` the closing run of ``b1de192`` with the global-route stage of ``940ff1e``, and
 ``route-14.rst`` the closing run of ``427ea8b`` (the mended RTL and the shift-mode timing of
-``scan_en``), whose sign-off figures ``signoff.csv`` holds, written by ``signoff run --record``.
+``scan_en``), and ``route-15.rst`` the ECO of ``818486e`` on route-14's block, whose sign-off
+figures ``signoff.csv`` holds under ``vit-eco``, written by ``signoff run --record``.
 ``bench-3.rst`` records a testbench run (mutant survivors, reset tests and the strips goal), which
 builds no layout and so has no row here.

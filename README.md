@@ -8,55 +8,53 @@ as FP16 or FP32 into double-buffered shader input buffers that a shader core rea
 valid/ready. It is one flat block on ASAP7 at 1.0 GHz with eight SRAM macros, full scan and three
 levels of clock gating.
 
-![routed block](runs/route-14.png)
+![routed block](runs/route-15.png)
 
-The block is **not signed off**. Its latest closing run is route-14 (`runs/route-14.rst`): `make
-signoff JOBS=8` in a clean checkout of commit 427ea8b with an empty build folder, in one go from
-synthesis to GDS, views and the full `signoff` run (signoff 1.6d). It lays out the RTL of commit
-753a995, which mends two faults (`status_idle` fell again after a configuration packet had taken
-effect, and an R beat with no outstanding read was counted into the next read of its ID), with mode
-`shift` timing `scan_en` (commit 427ea8b). Later commits change the testbench, the documents and
-comments in `flow/`, and no stage's commands. Its block passes 24 checks, among them setup at every
-corner in both modes (SS +4.6 ps; `scan_en` in shift at least +3,052 ps), port skew (37.5 ps at SS
-against 50, route-13's miss), slew, routing, drc, lvs, gatesim, equiv, rtl, power and mutants.
-`clocks` failed only on the port skew row of `signoff/pending`, which is removed. It misses hold at
-FF on 16 paths from `l2_rdata` into the parameter cache reader's R buffer (-2.99 ps, both modes),
-and the static IR drop of VSS (3.05% against 3%, route-13 2.67% on the same grid). Both stand in
-`signoff/pending` with their causes as far as they were traced. The `record` check also fails:
-`runs/signoff.csv` held an earlier run's figures, and this run's wire length, timed endpoints and
-exceptions differ from them by more than 2%. The file is now recorded from route-14's block. The
-macros have a typical Liberty view only, so every timing and power figure that includes them is an
-estimate.
+The block is **not signed off**. Its latest run is route-15 (`runs/route-15.rst`), an ECO on the
+routed block of route-14 (`make signoff JOBS=8` in a clean checkout of commit 427ea8b, the RTL of
+commit 753a995). The ECO's scripts are in `eco/` and ran at commit 818486e: the clock cell that
+held the worst VSS drop moves beside the via stack of its rail, 87 port inputs into registers
+clocked late get an RVT `BUFx2` each, the touched nets are routed in a scratch database around the
+kept wires and copied back, and the swap stage's Vt swaps run once more. Its own sign-off
+configuration is `signoff/vit-eco.toml`, with the same limits and a `[frozen]` table against
+route-14's swap-stage block. The ECO meets what route-14 missed: hold at every corner in both modes
+(FF +1.3 ps, was -2.99), the static drop of both rails (VSS 2.11%, VDD 2.38%, was 3.05% and 2.79%)
+and flat timing. Setup (SS +4.6 ps), port skew, slew, lvs, gatesim, equiv, rtl and power pass as
+before. The ECO's route broke the corner spacing rule at 63 places, each between a rerouted wire
+and a kept one, so `routing` and `drc` fail. The scratch database holds the kept wires as special
+wires, and the detailed router does not hold new wires to their corner spacing. These misses stand
+in `signoff/pending`. The macros have a typical Liberty view only, so every timing and power figure
+that includes them is an estimate.
 
-The ECO with buffers (`make eco`, `flow/eco.tcl` and `flow/access_check.tcl`, with `make trim`)
-was not run on route-14's block. Those scripts stay in the tree, outside CI and outside `make
-signoff` (which finishes the swap stage's block), and run at this commit. Their own route stopped
-with DRT-1231 (a pin without an access point) in earlier runs, which stands as a `tool:` row.
+The earlier ECO with buffers (`make eco`, `flow/eco.tcl` and `flow/access_check.tcl`, with `make
+trim`), whose route stopped with DRT-1231 (a pin without an access point) in earlier runs, is not
+used by this layout. Those scripts stay in the tree, outside CI and outside `make signoff`, and run
+at commit 96258a7.
 
 ## Targets and results
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack at least 0 | +4.6 ps (TT +133.4, FF +197.4) | full `signoff`, run route-14 |
-| hold at SS, TT, FF | slack at least 0 | +2.2, +4.1, -2.99 ps, both modes (FF missed on 16 endpoints) | full `signoff`, run route-14 |
-| slew | 320 ps (Liberty) | no pin over | full `signoff` (electrical), run route-14 |
-| routing, DRC, LVS | clean | 0 router violations, DRC deck and LVS pass | full `signoff`, run route-14 |
-| die area, fixed at RTL freeze | 39,390 to 39,400 um2 | 39,397.6 um2 (249.858 x 157.68 um) | full `signoff`, run route-14 |
-| cycles per tile, four full tiles, eight FP32 varyings | at most 2,600 | 2,493.8 | bench `workload`, full `signoff`, run route-14 |
-| cycles per tile, eight vertical strips | at most 2,600 | 2,272.2 | bench `strips`, full `signoff`, run route-14 |
-| hit latency, run formed to first shader-buffer write | at most 28 cycles | 24, FP32 and FP16 | `make hit-latency`, run route-14 |
-| flops behind clock gates | at least 92% | 99.44% | `make clock-gating`, run route-14 |
-| SLVT share of cells | at most 32% | 0.39% | `make vt-share`, run route-14 |
-| starting utilization | 56% | 56% at the floorplan, 62.43% routed | `make utilization`, run route-14 |
-| idle standard-cell power, at SS | at most 15% of full | 12.8% at SS (2.822 mW), 5.7% at TT | `make final-measure`, run route-14 (extracted wires) |
-| partial-load standard-cell power, at SS | at most 40% of full | 38.8% at SS (8.533 mW), 34.8% at TT | `make final-measure`, run route-14 (extracted wires) |
-| total power, workload | | 76.81 mW, 51.11 mW of it in the macros (estimate) | full `signoff`, run route-14 |
-| static IR drop per rail | at most 3% | VSS 3.05% (missed), VDD 2.79% | full `signoff`, run route-14 |
-| clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | 37.5 ps at SS, 29.2 TT, 24.2 FF, none over; slowest clock edge 29.0 ps at TT | full `signoff` and `make clock-tree`, run route-14 |
-| clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 391.9 ps, 118.6 ps (missed) | `make clock-tree`, run route-14 |
-| flat timing of the one level, every mode and corner | slack at least 0 | hold -3.7 ps at FF in both modes, 22 endpoints (missed); setup +4.6 ps at SS | `make flat-timing`, run route-14 |
-| hand-off views read back, port timing against flat | within 5 ps | SS 0.38, TT 0.38, FF 0.36 ps | `make views-check`, run route-14 |
-| final netlist against the RTL | matches | every register proved | `signoff` (rtl), run route-14 |
+| core clock, setup at SS | 1.0 GHz, slack at least 0 | +4.6 ps (TT +123.9, FF +185.7) | full `signoff`, run route-15 |
+| hold at SS, TT, FF | slack at least 0 | +5.9, +7.0, +1.3 ps, both modes | full `signoff`, run route-15 |
+| slew | 320 ps (Liberty) | no pin over | full `signoff` (electrical), run route-15 |
+| routing, DRC, LVS | clean | 63 corner spacing markers (missed), DRC deck M2.S.6 1 and M3.S.6 15 (missed), LVS passes | full `signoff`, run route-15 |
+| die area, fixed at RTL freeze | 39,390 to 39,400 um2 | 39,397.6 um2 (249.858 x 157.68 um) | full `signoff`, run route-15 |
+| cycles per tile, four full tiles, eight FP32 varyings | at most 2,600 | 2,493.8 | bench `workload`, full `signoff`, run route-15 |
+| cycles per tile, eight vertical strips | at most 2,600 | 2,272.2 | bench `strips`, full `signoff`, run route-15 |
+| hit latency, run formed to first shader-buffer write | at most 28 cycles | 24, FP32 and FP16 | `make hit-latency`, run route-15 |
+| flops behind clock gates | at least 92% | 99.44% | `make clock-gating`, run route-15 |
+| SLVT share of cells | at most 32% | 0.39% | `make vt-share`, run route-15 |
+| starting utilization | 56% | 56% at the floorplan, 62.45% routed | `make utilization`, run route-15 |
+| idle standard-cell power, at SS | at most 15% of full | 12.8% at SS (2.821 mW), 5.7% at TT | `make final-measure`, run route-15 (extracted wires) |
+| partial-load standard-cell power, at SS | at most 40% of full | 38.8% at SS (8.531 mW), 34.8% at TT | `make final-measure`, run route-15 (extracted wires) |
+| total power, workload | | 76.80 mW, 51.11 mW of it in the macros (estimate) | full `signoff`, run route-15 |
+| static IR drop per rail | at most 3% | VSS 2.11%, VDD 2.38% | full `signoff`, run route-15 |
+| clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | 37.4 ps at SS, 29.1 TT, 24.1 FF, none over; slowest clock edge 29.0 ps at TT | full `signoff` and `make clock-tree`, run route-15 |
+| clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 391.9 ps, 117.8 ps (missed) | `make clock-tree`, run route-15 |
+| flat timing of the one level, every mode and corner | slack at least 0 | setup +4.6 ps at SS, hold +2.2 ps at FF | `make flat-timing`, run route-15 |
+| hand-off views read back, port timing against flat | within 5 ps | SS 0.38, TT 0.38, FF 0.36 ps | `make views-check`, run route-15 |
+| final netlist against the RTL | matches | every register proved | `signoff` (rtl), run route-15 |
 | reciprocal monotonic, within one ulp | | yes, 0.52 ulp worst | `make model-check` |
 | bench mutants caught | 85% of all, 70% of control | 96.7%, 95% (two survivors, argued in runs/bench-3.rst) | `signoff --only ...,mutants` in CI of commit ab94e0c |
 | line and branch coverage | 90% | 100%, 100% | `signoff --only ...,coverage` in CI of commit ab94e0c |
@@ -79,13 +77,14 @@ holds the placed block to the floorplan and scan targets, and runs `signoff --ea
 
 | command | what it does |
 |---|---|
-| `make synth`, `floorplan`, `scan`, `place`, `cts`, `groute`, `route`, `swap`, `eco`, `trim`, `finish`, `views` | flow stages, each restarting when the content of its inputs changes |
-| `make signoff` | every result from the checkout: the flow to GDS, the hand-off views, the full `signoff` run and the project's own measurements on the final block |
+| `make synth`, `floorplan`, `scan`, `place`, `cts`, `groute`, `route`, `swap`, `eco-edit`, `eco-route`, `eco-trim`, `finish`, `views` | flow stages, each restarting when the content of its inputs changes |
+| `make signoff` | every result from the checkout: the flow to GDS with the ECO of `eco/`, the hand-off views, the full `signoff` run of `signoff/vit-eco.toml` and the project's own measurements on the final block |
+| `make eco-edit`, `eco-route`, `eco-trim` | the ECO of `eco/` on the swap stage's block: the edit, the route of the touched nets in a scratch database with the extraction, and the Vt swaps of the swap stage once more |
 | `make final-measure` | the own measurements and the views' read-back on the final block, as `make signoff` runs them after the `signoff` run |
 | `make swap` | the ECO by Vt swaps alone on the routed block, which keeps its wires |
 | `make eco` | the ECO with buffers on the swap stage's block: a buffer of its own for the longest clock wire of each port register over 30 ps late (`ECO_MODE=clock`), slew, setup and hold repair (`repair`), or both (the default), then one incremental route, in which every kept wire that ends on a pin out of reach of its access points is routed again, and the extraction |
 | `make trim` | the Vt swaps again, on the ECO's block and its extracted wires, or another routed stage's (`TRIM_FROM`) |
-| `FINISH_FROM=trim`, `eco`, `swap` or `route` | on `make finish` and what follows it: which stage's block is finished |
+| `FINISH_FROM=swap`, `trim`, `eco` or `route` | on `make finish` and what follows it: which stage's block is finished in place of `eco_trim` |
 | `make bench` | the testbench's runs in Verilator, outside signoff |
 | `make model` | the Murphi models of the parameter cache (needs the `rumur` package) |
 | `make measure` | the project's own measurements: clock gating, Vt share, utilization, four-state reset, scan shift, power, clock tree, flat timing, hit latency |
@@ -103,8 +102,8 @@ the only judge of sign-off), Yosys with `read_slang`, OpenROAD, KLayout's Python
 (`$PYTHON_EXE`), Verilator, Icarus Verilog, Python 3 with NumPy, and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. In run route-14, `make signoff` took 5 hours 36 minutes
 on 15 cores from synthesis to the end of the `signoff` run, 2 hours 22 minutes of them in detailed
-routing, and up to 36.4 GB of memory. Route-12's took 3 hours 41 minutes, and route-13's detailed
-route alone 3 hours 15 minutes.
+routing, and up to 36.4 GB of memory. The ECO of route-15 adds about 40 minutes (edit 10, route
+15, extraction 9, Vt swaps 5) at up to 11.4 GB.
 
 ## Layout of the repository
 
@@ -115,6 +114,7 @@ route alone 3 hours 15 minutes.
 | `model/` | the bit-exact Python reference model and the Murphi models |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `eco/` | the ECO on the swap stage's block: edit, route of the touched nets, extraction |
 | `scripts/` | the project's own measurements and the floorplan check |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | the plan, the interface and the design review |
