@@ -210,6 +210,14 @@ $(BUILD)/eco_trim/inputs.sha: $(eco_trim_inputs) FORCE
 $(BUILD)/eco_trim/vit.odb: $(BUILD)/eco_trim/inputs.sha
 	SWAP_FROM=eco_route SWAP_STAGE=eco_trim $(call run_openroad,swap)
 
+# The ECO's frozen table compares with the swap stage's block as the finish
+# stage leaves it (fill, the slot flops' names), finished in a folder of its own.
+$(BUILD)/eco_start/final/inputs.sha: flow/config.tcl flow/finish.tcl $(BUILD)/swap/vit.odb FORCE
+	$(record_inputs)
+
+$(BUILD)/eco_start/final/vit.odb: $(BUILD)/eco_start/final/inputs.sha
+	BUILD=$(BUILD)/eco_start FINISH_FROM=../swap $(call run_openroad,finish)
+
 .PHONY: eco-edit eco-route eco-trim
 eco-edit: $(BUILD)/eco_edit/vit.odb
 eco-route: $(BUILD)/eco_route/vit.spef
@@ -437,7 +445,7 @@ final_measure := MEASURE_STAGE=final TREE_STAGE=final $(handoff_power) \
   TREE_SPEF="SS=$(BUILD)/views/vit_SS.spef TT=$(BUILD)/views/vit_TT.spef FF=$(BUILD)/views/vit_FF.spef"
 
 signoff:
-	$(MAKE) finish views
+	$(MAKE) finish views $(BUILD)/eco_start/final/vit.odb
 	status=0; \
 	$(SIGNOFF) run signoff/vit-eco.toml -j $(JOBS) --out build/signoff/full || status=1; \
 	$(MAKE) final-measure || status=1; \

@@ -130,11 +130,15 @@ block, whose nets are all regular again, shows them: on a 26 x 20 um window at t
 which sign-off leaves out). No round that routes the nets of such markers again has been run,
 so they stand as pending rows.
 
-``frozen`` failed on two counts that its table did not yet allow: the finish stage renames four
-of the tag walker's slot flops (``flow/finish.tcl``), which shows as removed and added
-registers, and the Vt swaps of the trim stage change clock cells' masters (``clock_tree``). The
-table now leaves the clock tree out and lists the slot flops. ``record`` had no rows for the new
-configuration, which ``signoff run --record`` then wrote.
+``frozen`` failed on two counts that its table did not yet allow. Its start was the swap stage's
+block, and the finish stage renames four of the tag walker's slot flops (``flow/finish.tcl``), which
+showed as removed and added registers and as 447 registers whose logic differed; and the Vt swaps of
+the trim stage change clock cells' masters (``clock_tree``). The start is now the swap stage's block
+finished on its own (``build/vit/eco_start``), and the table leaves the clock tree out. ``signoff
+run --only frozen`` on the same block then passed (87 cells added, 9 resized, 1 moved, none removed,
+463 nets rerouted). ``record`` had no rows for the new configuration, which ``signoff run --record``
+then wrote (``exceptions``, ``constrained``, ``slack``, ``routing``, ``power`` and ``size``, then
+``bench`` and ``placement``).
 
 Own measurements
 ----------------

@@ -12,19 +12,23 @@ levels of clock gating.
 
 The block is **not signed off**. Its latest run is route-15 (`runs/route-15.rst`), an ECO on the
 routed block of route-14 (`make signoff JOBS=8` in a clean checkout of commit 427ea8b, the RTL of
-commit 753a995). The ECO's scripts are in `eco/` and ran at commit 818486e: the clock cell that
-held the worst VSS drop moves beside the via stack of its rail, 87 port inputs into registers
-clocked late get an RVT `BUFx2` each, the touched nets are routed in a scratch database around the
-kept wires and copied back, and the swap stage's Vt swaps run once more. Its own sign-off
-configuration is `signoff/vit-eco.toml`, with the same limits and a `[frozen]` table against
-route-14's swap-stage block. The ECO meets what route-14 missed: hold at every corner in both modes
-(FF +1.3 ps, was -2.99), the static drop of both rails (VSS 2.11%, VDD 2.38%, was 3.05% and 2.79%)
-and flat timing. Setup (SS +4.6 ps), port skew, slew, lvs, gatesim, equiv, rtl and power pass as
-before. The ECO's route broke the corner spacing rule at 63 places, each between a rerouted wire
-and a kept one, so `routing` and `drc` fail. The scratch database holds the kept wires as special
-wires, and the detailed router does not hold new wires to their corner spacing. These misses stand
-in `signoff/pending`. The macros have a typical Liberty view only, so every timing and power figure
-that includes them is an estimate.
+commit 753a995). The ECO's scripts are in `eco/` and ran at commit 818486e: the clock cell that held
+the worst VSS drop moves beside the via stack of its rail, 87 port inputs into registers clocked
+late get an RVT `BUFx2` each, the touched nets are routed in a scratch database around the kept
+wires and copied back, and the swap stage's Vt swaps run once more. Its own sign-off configuration
+is `signoff/vit-eco.toml`, with the same limits and a `[frozen]` table against route-14's swap-stage
+block. The ECO meets what route-14 missed: hold at every corner in both modes (FF +1.3 ps, was
+-2.99), the static drop of both rails (VSS 2.11%, VDD 2.38%, was 3.05% and 2.79%) and flat timing.
+Setup (SS +4.6 ps), port skew, slew, lvs, gatesim, equiv, rtl and power pass as before. The ECO's
+route broke the corner spacing rule at 63 places, each between a rerouted wire and a kept one, so
+`routing` and `drc` fail. The scratch database holds the kept wires as special wires, and the
+detailed router does not hold new wires to their corner spacing. These misses stand in
+`signoff/pending`. The full run also failed `frozen`, whose table did not yet allow the finish
+stage's renamed flops and the Vt swaps of clock cells, and `record`, which had no rows for the new
+configuration. With the table of this commit, `signoff run --only frozen` on the same block passes
+(87 cells added, 9 resized, 1 moved), and `runs/signoff.csv` holds the block's figures. The macros
+have a typical Liberty view only, so every timing and power figure that includes them is an
+estimate.
 
 The earlier ECO with buffers (`make eco`, `flow/eco.tcl` and `flow/access_check.tcl`, with `make
 trim`), whose route stopped with DRT-1231 (a pin without an access point) in earlier runs, is not
