@@ -513,7 +513,41 @@ def backpressure():
     case.tile(mesh(0x400), 17, 2)
     case.option("sh_ready", 60)
     case.tile(triangles(case.rng, pool, 30), 17, 3)
+    room_edge(case)
     return case
+
+
+def room_edge(case):
+    """A hit of three FP32 quads that meets one word less room than it needs.
+
+    Eight varyings give tasks of 33 words for four quads, 17 for two and 25 for three. With the
+    shader port stopped, the first seven tasks of four quads fill one buffer to 231 words. The
+    eighth does not fit and goes to the other buffer, and the first buffer goes to the read port,
+    which cannot release it while the port is stopped. Five more tasks of four quads and the two
+    tasks of two quads leave the second buffer 24 words of room: one less than the task of three
+    quads needs, and more than twice its varyings. That task waits in C2 until the first buffer is
+    released."""
+    case.command("wait done 0")
+    case.option("sh_ready", 100)
+    case.option("arready", 100)
+    case.option("gap", 0)
+    case.option("jitter", 0)
+    long_run, first_pair, second_pair, three = 0x440, 0x441, 0x442, 0x443
+    for tag in (long_run, first_pair, second_pair, three):
+        case.store(tag, smooth_record(case.rng, 8, 0, (700.0, 100.0)))
+
+    # the four records resident, and both buffers empty again
+    case.tile(quads([(tag, i, 0, 0xF) for i, tag in enumerate((long_run, first_pair, second_pair, three))]), 18, 3)
+    case.command("wait done 0")
+    case.command("idle 100")
+
+    # 13 tasks of four quads in the first 52 quads, then the tasks of two, two and three quads,
+    # which stay open to the end of the tile and leave in that order
+    layout = [(long_run, i % 16, i // 16, 0xF) for i in range(52)]
+    layout += [(first_pair, 4, 3, 0xF), (first_pair, 5, 3, 0xF), (second_pair, 6, 3, 0xF), (second_pair, 7, 3, 0xF)]
+    layout += [(three, 8, 3, 0xF), (three, 9, 3, 0xF), (three, 10, 3, 0xF)]
+    case.command("stall 3000")
+    case.tile(quads(layout), 19, 3)
 
 
 def control():
