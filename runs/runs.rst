@@ -133,5 +133,7 @@ placement (padding below the unit gates, the parameter cache's unit gate cloned)
 ``scan_en``), and ``route-15.rst`` the ECO of ``818486e`` on route-14's block, whose sign-off
 figures ``signoff.csv`` holds under ``vit-eco``, written by ``signoff run --record``.
 ``route-16.rst`` holds the trials to mend route-15's corner spacing faults, which laid out no block.
-``bench-3.rst`` records a testbench run (mutant survivors, reset tests and the strips goal), which
-builds no layout and so has no row here.
+``bench-3.rst`` records a testbench run (mutant survivors, reset tests and the strips goal),
+``bench-4.rst`` the section of the ``replay`` case for the replay queue's pin survivor, and
+``bench-5.rst`` the section of the ``backpressure`` case for the room compare of tasks of three FP32
+quads; they build no layout and so have no row here.

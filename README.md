@@ -64,8 +64,8 @@ at commit 96258a7.
 | hand-off views read back, port timing against flat | within 5 ps | SS 0.38, TT 0.38, FF 0.36 ps | `make views-check`, run route-15 |
 | final netlist against the RTL | matches | every register proved | `signoff` (rtl), run route-15 |
 | reciprocal monotonic, within one ulp | | yes, 0.52 ulp worst | `make model-check` |
-| bench mutants caught | 85% of all, 70% of control | 96.7%, 95% (two survivors, argued in runs/bench-3.rst) | `signoff --only ...,mutants` in CI of commit ab94e0c |
-| line and branch coverage | 90% | 100%, 100% | `signoff --only ...,coverage` in CI of commit ab94e0c |
+| bench mutants caught | 85% of all, 70% of control | 96.7%, 95% (two survivors, argued in runs/bench-3.rst) | `signoff --only ...,mutants`, run bench-5 |
+| line and branch coverage | 90% | 100%, 100% | `signoff --only ...,coverage`, run bench-5 |
 
 ## RTL freeze
 
