@@ -174,8 +174,8 @@ trim: $(BUILD)/$(TRIM_STAGE)/vit.odb
 # ECO on the swap stage's block (eco/, run route-15): clock cells that drop
 # too much along a rail end move beside its via stack, and port inputs into
 # late-clocked registers get a delay buffer. The touched nets are routed in a
-# scratch database around the kept wires and copied back, the block is
-# extracted, and the Vt swaps run once more on it (eco_trim).
+# scratch copy of the block among the kept wires and copied back, the block
+# is extracted, and the Vt swaps run once more on it (eco_trim).
 run_eco = /usr/bin/time -f "%e s, %M kB" -o $(@D)/time.txt \
 	$(OPENROAD) -no_init -no_splash -threads $(or $(2),4) -exit -log $(@D)/$(1).log eco/$(1).tcl
 
@@ -184,13 +184,13 @@ eco_edit_inputs := flow/config.tcl eco/edit.tcl flow/spef_drop.py constraints/fu
 $(BUILD)/eco_edit/inputs.sha: $(eco_edit_inputs) FORCE
 	$(record_inputs)
 
-$(BUILD)/eco_edit/vit.odb $(BUILD)/eco_edit/vit.def $(BUILD)/eco_edit/touched_nets.txt &: $(BUILD)/eco_edit/inputs.sha
+$(BUILD)/eco_edit/vit.odb $(BUILD)/eco_edit/touched_nets.txt $(BUILD)/eco_edit/eco_cells.txt &: $(BUILD)/eco_edit/inputs.sha
 	ECO_FROM=swap ECO_STAGE=eco_edit $(call run_eco,edit)
 
-# The route runs in rounds (eco/route.sh): each round routes its nets in a
-# scratch database and splices them in, and the router's checker on the
-# spliced block (eco/check.tcl) names the nets of the next round.
-eco_route_inputs := flow/config.tcl eco/route.sh eco/route.py eco/check.tcl $(BUILD)/eco_edit/vit.odb $(BUILD)/eco_edit/vit.def $(BUILD)/eco_edit/touched_nets.txt
+# The touched nets are routed in a scratch copy of the block and spliced in,
+# and the router's checker looks at the spliced block around them
+# (eco/route.sh). A fault that it finds is left to sign-off.
+eco_route_inputs := flow/config.tcl eco/route.sh eco/route.py eco/check.tcl $(BUILD)/eco_edit/vit.odb $(BUILD)/eco_edit/touched_nets.txt $(BUILD)/eco_edit/eco_cells.txt
 
 $(BUILD)/eco_route/inputs.sha: $(eco_route_inputs) FORCE
 	$(record_inputs)

@@ -1,18 +1,13 @@
 # ECO check: the router's own checker on the spliced block, around every
-# wire that the ECO's rounds have routed
+# wire that the ECO routed
 #
-# drt::check_drc holds every wire of the spliced block to each rule, the
-# new ones against the kept ones too (on route-15's block it finds the 63
-# corner spacing faults that the router had not reported). It checks in
-# tiles of seven gcells from the die's origin and reports false markers
-# within a few tens of nanometres of their edges (84 in a 30 x 20 um window
-# of route-14's swap-stage block, which sign-off's routing check passed,
-# each within 0.06 um of an edge; six of them between two nets). A marker off the tile edges is a fault. A marker on a tile edge
+# drt::check_drc checks in tiles of seven gcells from the die's origin and
+# reports false markers within a few tens of nanometres of their edges (84
+# in a 30 x 20 um window of route-14's swap-stage block, which sign-off's
+# routing check passed, each within 0.06 um of an edge; six of them between
+# two nets). A marker off the tile edges is a fault. A marker on a tile edge
 # is a fault where it lies between two nets and one of them was routed by
-# the ECO, as the router's blind spot is between a new wire and a kept one;
-# the rest are listed and left to sign-off. The nets of the faults that the
-# ECO routed, and both nets of a fault on M2, are routed again in the next
-# round.
+# the ECO; the rest are listed and left to sign-off.
 source flow/config.tcl
 set dir $::env(ECO_CHECK)
 set routed_file $::env(ECO_ROUTED)
@@ -142,30 +137,13 @@ foreach b [lsort -integer [dict keys $extent]] {
   close $fh
 }
 
-# the nets of the faults, each a signal net with a wire, go to the next round
-set next [dict create]
+# the faults
 set fh [open $dir/faults.txt w]
 dict for {key srcs} $faults {
   lassign $key type layer a1 b1 a2 b2
   puts $fh [format "%s/%s: %s at %.3f %.3f - %.3f %.3f um" $type $layer [join $srcs " and "] \
               [expr {double($a1) / $dbu}] [expr {double($b1) / $dbu}] \
               [expr {double($a2) / $dbu}] [expr {double($b2) / $dbu}]]
-  # the nets that the ECO routed; every signal net of a fault on M2, or of
-  # one without such a net
-  set mine {}
-  foreach name $srcs {
-    if {[dict exists $routed $name]} {
-      lappend mine $name
-    }
-  }
-  if {$mine eq {} || $layer eq "M2"} {
-    set mine $srcs
-  }
-  foreach name $mine {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    dict set next $name 1
-  }
 }
 close $fh
 set on_routed 0
@@ -185,11 +163,13 @@ dict for {key srcs} $edge_markers {
               [expr {double($a2) / $dbu}] [expr {double($b2) / $dbu}]]
 }
 close $fh
-set fh [open $dir/next_nets.txt w]
-puts -nonewline $fh [join [lmap name [lsort [dict keys $next]] {string cat $name "\n"}] ""]
-close $fh
 puts [format "check: %d routed nets, %d bands, %.0f um2 checked" [dict size $routed] \
         [dict size $extent] $area]
-puts "check: [dict size $faults] faults, [dict size $next] nets to route again"
+puts "check: [dict size $faults] faults"
 puts "check: [dict size $edge_markers] markers within 0.06 um of the checker's tile edges,\
       $on_routed of them on routed nets (left to sign-off)"
+if {[dict size $faults] > 0} {
+  puts "check: FAIL"
+  exit 1
+}
+puts "check: PASS"

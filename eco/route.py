@@ -1,21 +1,16 @@
-# ECO route: one round of the touched nets, around every other wire as it
-# stands
+# ECO route: the touched nets routed among the kept wires
 #
-# The detailed router passes over the whole block in each pass, and on a
-# routed block it also rips up kept wires near its workers' edges, which
-# stopped earlier ECO routes of this block with DRT-1231 on untouched nets.
-# So the routing runs in a scratch database read from the DEF of the block
-# before the round, in which every kept net is special, its wires turned
-# into special wires that the router treats as fixed. The new wires are then
-# copied, opcode for opcode, into that block's own database, whose other
-# wires stay untouched, and the result is written with its DEF.
-#
-# The router does not hold a new wire to every rule against a special wire:
-# in run route-15 it reported none of the 63 corner spacing faults between
-# new and kept wires, which its own checker finds on the spliced block. So
-# eco/route.sh checks each round's block with that checker (eco/check.tcl),
-# and the next round routes the ECO's nets of each fault again, with an
-# obstruction at each fault (ECO_FAULTS), whose spacing the router holds.
+# The router works on a scratch copy of the block, read from its database so
+# that the kept wires keep the pin access points that they were routed to.
+# Read from the DEF instead, they lost them, and the router took up and
+# routed again most of the kept nets around the new ones. Every kept net with
+# a wire within reach of the nets to route stays a regular net with its
+# wire, so that the router holds every rule between its new wires and those
+# (on route-15's block, a special wire got no corner spacing from the router,
+# 63 faults that its own checker finds). The other kept nets become special,
+# their wires special boxes, which keeps the router's passes over the rest
+# of the die short. The new wires, and any kept wire that the router
+# changed, are then copied opcode for opcode into the block's own database.
 import os
 import sys
 import time
@@ -82,63 +77,104 @@ def patch_boxes(wire):
     return boxes
 
 
-# scratch database from the technology, the cells of every flavour, the
-# macros and the edit's DEF
+# scratch copy of the block
 tech = Tech()
 design = Design(tech)
 design.evalTclString("source flow/config.tcl")
-for lef in design.evalTclString("lef_files $lef_flavours").split():
-    tech.readLef(lef)
-design.readDef(f"{build}/{source}/{design_name}.def")
+design.readDb(f"{build}/{source}/{design_name}.odb")
 block = design.getBlock()
-nets_file = os.environ.get("ECO_NETS", f"{build}/{source}/touched_nets.txt")
-with open(nets_file) as stream:
+units = block.getDbUnitsPerMicron()
+with open(f"{build}/{source}/touched_nets.txt") as stream:
     touched = {line.strip() for line in stream if line.strip()}
-# A net of a later round still has its wire from the round before.
+# A pin that stopped an earlier try with DRT-1231 (no access point) gives
+# its net to this one, as the wire that ends on it is taken up as well.
+pins_file = os.environ.get("ECO_ACCESS_PINS", "")
+if pins_file and os.path.exists(pins_file):
+    with open(pins_file) as stream:
+        for line in stream:
+            pin = line.strip().replace("\\", "")
+            if not pin:
+                continue
+            inst_name, term_name = pin.rsplit("/", 1)
+            inst = block.findInst(inst_name)
+            iterm = inst.findITerm(term_name) if inst is not None else None
+            if iterm is None or iterm.getNet() is None:
+                sys.exit(f"route: access pin {pin} is not a connected pin of the block")
+            touched.add(iterm.getNet().getName())
+
+# An access pin's net still has its wire.
 rerouted = set()
 for name in touched:
     net = block.findNet(name)
     if net is None:
-        sys.exit(f"route: touched net {name} is not in the DEF")
+        sys.exit(f"route: touched net {name} is not in the block")
     if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
         sys.exit(f"route: touched net {name} is a supply or special net")
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
         rerouted.add(name)
 
+
+# a wire's shapes as plain tuples, since a path shape does not outlive its
+# iterator
+def wire_shapes(wire):
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            box = item.shape
+            if box.isVia():
+                via = box.getTechVia() or box.getVia()
+                x, y = box.getViaXY()
+                shapes.append(("via", via, x, y))
+            else:
+                shapes.append(("box", box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    for layer, x1, y1, x2, y2 in patch_boxes(wire):
+        shapes.append(("box", layer, x1, y1, x2, y2))
+    return shapes
+
+
+def shape_extent(shape):
+    if shape[0] == "via":
+        return shape[2], shape[3], shape[2], shape[3]
+    return shape[2:]
+
+
+def wire_code(wire):
+    return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
+
+
 # Kept wires on M1 to M3 within a margin of a new or moved cell go too, as
-# a full route would take them up: held fixed, they left the new pins
-# without room (eight violations that the router could not clear).
-cells_file = os.environ.get("ECO_CELLS", f"{build}/{source}/eco_cells.txt")
-eco_cells = []
-if cells_file:
-    with open(cells_file) as stream:
-        eco_cells = [line.strip() for line in stream if line.strip()]
-margin = 2 * block.getDbUnitsPerMicron() // 10
+# a full route would take them up: held, they left the new pins without
+# room (eight violations that the router could not clear, run route-15).
+with open(f"{build}/{source}/eco_cells.txt") as stream:
+    eco_cells = [line.strip() for line in stream if line.strip()]
+margin = 2 * units // 10
 areas = []
 for name in eco_cells:
     inst = block.findInst(name)
     if inst is None:
-        sys.exit(f"route: ECO cell {name} is not in the DEF")
+        sys.exit(f"route: ECO cell {name} is not in the block")
     box = inst.getBBox()
     areas.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
-low_layers = {"M1", "M2", "M3", "V1", "V2"}
+low_layers = {"M1", "M2", "M3"}
 
 
-def near_eco_cell(shape):
-    if shape.isVia():
-        x, y = shape.getViaXY()
-        via = shape.getTechVia() or shape.getVia()
-        if via.getBottomLayer().getName() not in low_layers:
-            return False
-        x1, y1, x2, y2 = x, y, x, y
-    else:
-        if shape.getTechLayer().getName() not in low_layers:
-            return False
-        x1, y1, x2, y2 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
-    return any(x1 <= a2 and x2 >= a1 and y1 <= b2 and y2 >= b1 for a1, b1, a2, b2 in areas)
+def overlaps(extent, boxes):
+    x1, y1, x2, y2 = extent
+    return any(x1 <= a2 and x2 >= a1 and y1 <= b2 and y2 >= b1 for a1, b1, a2, b2 in boxes)
 
 
+def shape_layer(shape):
+    if shape[0] == "via":
+        return shape[1].getBottomLayer().getName()
+    return shape[1].getName()
+
+
+kept = {}
 released = set()
 for net in block.getNets():
     if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net.getName() in touched:
@@ -146,97 +182,68 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is None:
         continue
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    found = False
-    while not found and paths.getNextPath(path):
-        shape = odb.dbWirePathShape()
-        while paths.getNextShape(shape):
-            if near_eco_cell(shape.shape):
-                found = True
-                break
-    if found:
+    shapes = wire_shapes(wire)
+    if any(shape_layer(shape) in low_layers and overlaps(shape_extent(shape), areas)
+                     for shape in shapes):
         released.add(net.getName())
         odb.dbWire_destroy(wire)
+        continue
+    kept[net.getName()] = shapes
 touched |= released
-say(f"{len(touched)} nets to route: {len(rerouted)} with a wire of the round before, "
+say(f"{len(touched)} nets to route: {len(rerouted)} from pins without access, "
     f"{len(released)} kept nets beside the {len(eco_cells)} new and moved cells")
 
-# every kept signal net becomes special, with its wire as special boxes
+# Reach of the nets to route: each one's pins, grown by ECO_REACH_UM (2 um),
+# which is far more than the router strays from a net's pins here and than
+# any rule's reach
+reach = round(float(os.environ.get("ECO_REACH_UM", "2")) * units)
+windows = []
+for name in sorted(touched):
+    net = block.findNet(name)
+    boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+    if not boxes:
+        sys.exit(f"route: net {name} has no pins")
+    windows.append((min(box.xMin() for box in boxes) - reach, min(box.yMin() for box in boxes) - reach,
+                    max(box.xMax() for box in boxes) + reach, max(box.yMax() for box in boxes) + reach))
+
+# every kept net out of reach becomes special, with its wire as special boxes
 held = 0
 boxes = 0
-for net in block.getNets():
-    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
-        continue
-    if net.getName() in touched:
-        continue
+regular = {}
+for name, shapes in kept.items():
+    net = block.findNet(name)
     wire = net.getWire()
-    if wire is not None:
-        special = odb.dbSWire_create(net, "ROUTED")
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        while paths.getNextPath(path):
-            shape = odb.dbWirePathShape()
-            while paths.getNextShape(shape):
-                box = shape.shape
-                if box.isVia():
-                    via = box.getTechVia() or box.getVia()
-                    x, y = box.getViaXY()
-                    odb.dbSBox_create(special, via, x, y, "NONE")
-                else:
-                    odb.dbSBox_create(special, box.getTechLayer(), box.xMin(), box.yMin(),
-                                      box.xMax(), box.yMax(), "NONE")
-                boxes += 1
-        for layer, x1, y1, x2, y2 in patch_boxes(wire):
-            odb.dbSBox_create(special, layer, x1, y1, x2, y2, "NONE")
-            boxes += 1
-        odb.dbWire_destroy(wire)
+    if any(overlaps(shape_extent(shape), windows) for shape in shapes):
+        regular[name] = wire_code(wire)
+        continue
+    special = odb.dbSWire_create(net, "ROUTED")
+    for shape in shapes:
+        if shape[0] == "via":
+            odb.dbSBox_create(special, shape[1], shape[2], shape[3], "NONE")
+        else:
+            odb.dbSBox_create(special, *shape[1:], "NONE")
+        boxes += 1
+    odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-say(f"{held} nets held as special wires ({boxes} boxes), {len(touched)} to route")
+say(f"{len(regular)} kept nets within reach stay regular, {held} held as special wires "
+    f"({boxes} boxes), {len(touched)} to route")
 
-# Each fault above M2 that a check found in an earlier round (ECO_FAULTS,
-# the cumulative list) becomes a routing obstruction in this scratch
-# database: the fault's box, from the kept wire's corner to where the new
-# one's was, grown by ECO_FAULT_GROW_NM (2 nm). The router holds new wires
-# to the spacing rule against an obstruction, so the net that this round
-# routes again keeps clear of that spot, where it did not hold the corner
-# spacing rule against the special wire. On M2, among the pins, such an
-# obstruction can leave a net no legal path, so the nets of an M2 fault,
-# new and kept, are routed together instead (eco/check.tcl), and the router
-# holds nets that it routes in one run to every rule among themselves. The
-# obstructions stay in this scratch database.
-faults_file = os.environ.get("ECO_FAULTS", "")
-blocked = 0
-if faults_file:
-    db_tech = block.getDataBase().getTech()
-    units = block.getDbUnitsPerMicron()
-    grow = round(float(os.environ.get("ECO_FAULT_GROW_NM", "2")) * units / 1000)
-    with open(faults_file) as stream:
-        for line in stream:
-            if not line.strip():
-                continue
-            layer_name = line.split(": ", 1)[0].rsplit("/", 1)[-1]
-            fields = line.split()
-            at = len(fields) - 7
-            if fields[at] != "at" or fields[at + 3] != "-":
-                sys.exit(f"route: unread fault line: {line.strip()}")
-            x1, y1 = fields[at + 1], fields[at + 2]
-            x2, y2 = fields[at + 4], fields[at + 5]
-            x1, y1, x2, y2 = (round(float(value) * units) for value in (x1, y1, x2, y2))
-            if layer_name == "M2":
-                continue
-            layer = db_tech.findLayer(layer_name)
-            if layer is None:
-                sys.exit(f"route: fault on unknown layer {layer_name}: {line.strip()}")
-            odb.dbObstruction_create(block, layer, min(x1, x2) - grow, min(y1, y2) - grow,
-                                     max(x1, x2) + grow, max(y1, y2) + grow)
-            blocked += 1
-    say(f"{blocked} faults of earlier rounds held as obstructions")
+# Guides. A kept regular net keeps those of the global-route stage, which
+# cover its wire: given new ones, it was taken up and routed again wherever
+# its wire left them. A special net's guides stop the router (DRT-0218).
+kept_guides = {}
+for net in block.getNets():
+    if net.getName() in regular:
+        kept_guides[net.getName()] = [
+            (guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
+             guide.isJumper(), guide.isConnectedToTerm())
+            for guide in net.getGuides()]
+    net.clearGuides()
+unguided = sum(1 for guides in kept_guides.values() if not guides)
+say(f"{unguided} kept regular nets without guides")
 
-# global and detailed route of the touched nets
+# global and detailed route
 # Global route as in the global-route stage: layers by resistance, and
 # capacity kept back on the lower layers. The clock nets stay on M6 and M7,
 # where the tree's long wires lie: routed from M3 up, the moved BUFx8's net
@@ -249,14 +256,38 @@ design.evalTclString("set_routing_layers -signal $signal_layers -clock M6-M7")
 for layer, adjustment in (("M2", 0.60), ("M3", 0.50), ("M4", 0.20), ("M5", 0.20), ("M6", 0.15), ("M7", 0.15)):
     design.evalTclString(f"set_global_routing_layer_adjustment {layer} {adjustment}")
 design.evalTclString("global_route -verbose -resistance_aware")
+for name, guides in kept_guides.items():
+    net = block.findNet(name)
+    net.clearGuides()
+    for layer, via_layer, box, congested, jumper, connected in guides:
+        guide = odb.dbGuide_create(net, layer, via_layer, odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()),
+                                   congested)
+        guide.setIsJumper(jumper)
+        guide.setIsConnectedToTerm(connected)
 say("global route done")
 drc_file = f"{build}/{stage}/drc.rpt"
 design.evalTclString(f"detailed_route -output_drc {drc_file} -drc_report_iter_step 5 -verbose 1")
 with open(drc_file) as stream:
     violations = stream.read().count("violation type")
 say(f"detailed route done, {violations} violations")
-if violations:
-    sys.exit(f"route: {violations} violations left in {drc_file}")
+
+# kept nets whose wires the router changed go back with the new ones
+changed = {name for name, code in regular.items()
+           if block.findNet(name).getWire() is None or wire_code(block.findNet(name).getWire()) != code}
+for name in sorted(changed):
+    if block.findNet(name).getWire() is None:
+        sys.exit(f"route: the router left kept net {name} without a wire")
+say(f"{len(changed)} kept nets changed by the router")
+
+# new wires near a special one, where the router holds fewer rules
+inner = [(x1 + reach // 2, y1 + reach // 2, x2 - reach // 2, y2 - reach // 2) for x1, y1, x2, y2 in windows]
+outside = 0
+for name in touched:
+    for shape in wire_shapes(block.findNet(name).getWire()):
+        x1, y1, x2, y2 = shape_extent(shape)
+        if not any(x1 >= a1 and x2 <= a2 and y1 >= b1 and y2 <= b2 for a1, b1, a2, b2 in inner):
+            outside += 1
+say(f"{outside} shapes of new wires lie within {reach / units / 2:.1f} um of the edge of reach")
 
 # the routed wires go into the block's own database
 main_db = odb.dbDatabase.create()
@@ -281,13 +312,13 @@ def main_iterm(iterm):
 
 
 copied = 0
-for name in sorted(touched):
+for name in sorted(touched | changed):
     wire = block.findNet(name).getWire()
     if wire is None:
         sys.exit(f"route: touched net {name} has no wire after routing")
     target = main_block.findNet(name)
     if target.getWire() is not None:
-        if name not in released and name not in rerouted:
+        if name not in released and name not in rerouted and name not in changed:
             sys.exit(f"route: touched net {name} kept a wire in the block's database")
         odb.dbWire_destroy(target.getWire())
     decoder = Decoder()
@@ -352,5 +383,5 @@ for name in sorted(touched):
 odb.write_db(main_db, f"{build}/{stage}/{design_name}.odb")
 odb.write_def(main_block, f"{build}/{stage}/{design_name}.def")
 with open(f"{build}/{stage}/routed_nets.txt", "w") as stream:
-    stream.write("".join(f"{name}\n" for name in sorted(touched)))
+    stream.write("".join(f"{name}\n" for name in sorted(touched | changed)))
 say(f"{copied} wires copied into the block's database")
