@@ -1,16 +1,14 @@
-# ECO route: the touched nets routed among the kept wires
+# ECO route: the touched nets, routed in a scratch copy of the block
 #
-# The router works on a scratch copy of the block, read from its database so
-# that the kept wires keep the pin access points that they were routed to.
-# Read from the DEF instead, they lost them, and the router took up and
-# routed again most of the kept nets around the new ones. Every kept net with
-# a wire within reach of the nets to route stays a regular net with its
-# wire, so that the router holds every rule between its new wires and those
-# (on route-15's block, a special wire got no corner spacing from the router,
-# 63 faults that its own checker finds). The other kept nets become special,
-# their wires special boxes, which keeps the router's passes over the rest
-# of the die short. The new wires, and any kept wire that the router
-# changed, are then copied opcode for opcode into the block's own database.
+# The copy is read from the block's database, so that the kept wires keep the
+# access points that they were routed to (read from its DEF, most kept nets
+# near the new ones were taken up and routed again). Kept nets within reach
+# of the nets to route stay regular with their wires, since the router holds
+# a new wire to every rule only against those: beside special wires it left
+# 63 corner spacing faults on route-15's block. The other kept nets become
+# special, which keeps the passes over the rest of the die short. The new
+# wires, and any kept wire that the router changed, are then copied opcode
+# for opcode into the block's own database.
 import os
 import sys
 import time
@@ -163,9 +161,27 @@ for name in eco_cells:
 low_layers = {"M1", "M2", "M3"}
 
 
-def overlaps(extent, boxes):
-    x1, y1, x2, y2 = extent
-    return any(x1 <= a2 and x2 >= a1 and y1 <= b2 and y2 >= b1 for a1, b1, a2, b2 in boxes)
+# boxes in buckets of a 4 um grid, for the overlap tests of two million shapes
+class BoxIndex:
+    def __init__(self, boxes):
+        self.step = 4 * units
+        self.buckets = {}
+        for box in boxes:
+            for key in self.keys(box):
+                self.buckets.setdefault(key, []).append(box)
+
+    def keys(self, extent):
+        x1, y1, x2, y2 = extent
+        return [(i, j) for i in range(x1 // self.step, x2 // self.step + 1)
+                for j in range(y1 // self.step, y2 // self.step + 1)]
+
+    def overlaps(self, extent):
+        x1, y1, x2, y2 = extent
+        for key in self.keys(extent):
+            for a1, b1, a2, b2 in self.buckets.get(key, ()):
+                if x1 <= a2 and x2 >= a1 and y1 <= b2 and y2 >= b1:
+                    return True
+        return False
 
 
 def shape_layer(shape):
@@ -174,6 +190,7 @@ def shape_layer(shape):
     return shape[1].getName()
 
 
+near_cells = BoxIndex(areas)
 kept = {}
 released = set()
 for net in block.getNets():
@@ -183,8 +200,8 @@ for net in block.getNets():
     if wire is None:
         continue
     shapes = wire_shapes(wire)
-    if any(shape_layer(shape) in low_layers and overlaps(shape_extent(shape), areas)
-                     for shape in shapes):
+    if any(shape_layer(shape) in low_layers and near_cells.overlaps(shape_extent(shape))
+           for shape in shapes):
         released.add(net.getName())
         odb.dbWire_destroy(wire)
         continue
@@ -207,13 +224,14 @@ for name in sorted(touched):
                     max(box.xMax() for box in boxes) + reach, max(box.yMax() for box in boxes) + reach))
 
 # every kept net out of reach becomes special, with its wire as special boxes
+reachable = BoxIndex(windows)
 held = 0
 boxes = 0
 regular = {}
 for name, shapes in kept.items():
     net = block.findNet(name)
     wire = net.getWire()
-    if any(overlaps(shape_extent(shape), windows) for shape in shapes):
+    if any(reachable.overlaps(shape_extent(shape)) for shape in shapes):
         regular[name] = wire_code(wire)
         continue
     special = odb.dbSWire_create(net, "ROUTED")
