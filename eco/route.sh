@@ -6,7 +6,7 @@ set -euo pipefail
 build=${BUILD:-build/vit}
 openroad=${OPENROAD:-openroad}
 out=$build/eco_route
-rm -rf "$out"
+rm -f "$out"/vit.odb "$out"/vit.def "$out"/drc.rpt "$out"/faults.txt "$out"/route_try*.log
 mkdir -p "$out"
 pins=$out/access_pins.txt
 : >"$pins"
