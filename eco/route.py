@@ -334,25 +334,64 @@ for name in sorted(touched):
     for guide in guides:
         box = guide.getBox()
         windows.append((box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach))
-reachable = BoxIndex(windows)
 regular = {}
-for name, shapes in kept.items():
-    if not any(reachable.overlaps(shape_extent(shape)) for shape in shapes):
-        continue
-    net = block.findNet(name)
-    for special in list(net.getSWires()):
-        odb.dbSWire_destroy(special)
-    net.clearSpecial()
-    copy_wire(main_block.findNet(name).getWire(), net, block, block.getDataBase().getTech())
-    for layer, via_layer, box, congested, jumper, connected in kept_guides[name]:
-        guide = odb.dbGuide_create(net, layer, via_layer, odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()),
-                                   congested)
-        guide.setIsJumper(jumper)
-        guide.setIsConnectedToTerm(connected)
-    regular[name] = wire_code(net.getWire())
+
+
+def restore_within(windows):
+    reachable = BoxIndex(windows)
+    for name, shapes in kept.items():
+        if name in regular or name in touched:
+            continue
+        if not any(reachable.overlaps(shape_extent(shape)) for shape in shapes):
+            continue
+        net = block.findNet(name)
+        for special in list(net.getSWires()):
+            odb.dbSWire_destroy(special)
+        net.clearSpecial()
+        copy_wire(main_block.findNet(name).getWire(), net, block, block.getDataBase().getTech())
+        for layer, via_layer, box, congested, jumper, connected in kept_guides[name]:
+            guide = odb.dbGuide_create(net, layer, via_layer,
+                                       odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()), congested)
+            guide.setIsJumper(jumper)
+            guide.setIsConnectedToTerm(connected)
+        regular[name] = wire_code(net.getWire())
+
+
+restore_within(windows)
+say(f"{len(regular)} kept nets within reach are regular again, {len(kept) - len(regular)} stay special")
+
+# A regular kept wire that ends on a pin out of reach of its access points
+# stops the router with DRT-1231 once a worker's box cuts it off from them
+# (flow/access_check.tcl). Such a net is routed again along its guides, and
+# the kept nets within reach of those become regular too, until the check
+# finds none.
+design.evalTclString("source flow/access_check.tcl")
+access_file = f"{build}/{stage}/access_nets.txt"
+for check in range(3):
+    design.evalTclString(f"set access_nets [wire_access_nets]; set fh [open {access_file} w]; "
+                         "foreach name $access_nets {puts $fh $name}; close $fh")
+    with open(access_file) as stream:
+        access_nets = [line.strip() for line in stream if line.strip()]
+    if not access_nets:
+        break
+    more = []
+    for name in access_nets:
+        net = block.findNet(name)
+        if net is None or name not in regular:
+            sys.exit(f"route: access check named {name}, which is not a regular kept net")
+        odb.dbWire_destroy(net.getWire())
+        del regular[name]
+        touched.add(name)
+        rerouted.add(name)
+        for layer, via_layer, box, congested, jumper, connected in kept_guides[name]:
+            more.append((box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach))
+    windows += more
+    restore_within(more)
+    say(f"access check {check + 1}: {len(access_nets)} kept nets routed again, "
+        f"{len(regular)} regular kept nets")
 unguided = sum(1 for name in regular if not kept_guides[name])
-say(f"{len(regular)} kept nets within reach are regular again ({unguided} without guides), "
-    f"{len(kept) - len(regular)} stay special")
+say(f"{len(touched)} nets to route among {len(regular)} regular kept nets ({unguided} without guides), "
+    f"{len(kept) - len(regular) - len(touched & set(kept))} kept nets stay special")
 
 drc_file = f"{build}/{stage}/drc.rpt"
 design.evalTclString(f"detailed_route -output_drc {drc_file} -drc_report_iter_step 5 -verbose 1")
