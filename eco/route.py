@@ -362,36 +362,28 @@ say(f"{len(regular)} kept nets within reach are regular again, {len(kept) - len(
 
 # A regular kept wire that ends on a pin out of reach of its access points
 # stops the router with DRT-1231 once a worker's box cuts it off from them
-# (flow/access_check.tcl). Such a net is routed again along its guides, and
-# the kept nets within reach of those become regular too, until the check
-# finds none.
+# (flow/access_check.tcl), so such a net is routed again along its guides.
+# The kept nets within reach of those guides stay special: made regular,
+# they took 20,000 more kept nets into the route, and a net made special
+# again crashed the router as it wrote the access points back.
 design.evalTclString("source flow/access_check.tcl")
 access_file = f"{build}/{stage}/access_nets.txt"
-for check in range(3):
-    design.evalTclString(f"set access_nets [wire_access_nets]; set fh [open {access_file} w]; "
-                         "foreach name $access_nets {puts $fh $name}; close $fh")
-    with open(access_file) as stream:
-        access_nets = [line.strip() for line in stream if line.strip()]
-    if not access_nets:
-        break
-    more = []
-    for name in access_nets:
-        net = block.findNet(name)
-        if net is None or name not in regular:
-            sys.exit(f"route: access check named {name}, which is not a regular kept net")
-        odb.dbWire_destroy(net.getWire())
-        del regular[name]
-        touched.add(name)
-        rerouted.add(name)
-        for layer, via_layer, box, congested, jumper, connected in kept_guides[name]:
-            more.append((box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach))
-    windows += more
-    restore_within(more)
-    say(f"access check {check + 1}: {len(access_nets)} kept nets routed again, "
-        f"{len(regular)} regular kept nets")
+design.evalTclString(f"set access_nets [wire_access_nets]; set fh [open {access_file} w]; "
+                     "foreach name $access_nets {puts $fh $name}; close $fh")
+with open(access_file) as stream:
+    access_nets = [line.strip() for line in stream if line.strip()]
+for name in access_nets:
+    net = block.findNet(name)
+    if net is None or name not in regular:
+        sys.exit(f"route: access check named {name}, which is not a regular kept net")
+    odb.dbWire_destroy(net.getWire())
+    del regular[name]
+    touched.add(name)
+    rerouted.add(name)
 unguided = sum(1 for name in regular if not kept_guides[name])
-say(f"{len(touched)} nets to route among {len(regular)} regular kept nets ({unguided} without guides), "
-    f"{len(kept) - len(regular) - len(touched & set(kept))} kept nets stay special")
+say(f"{len(touched)} nets to route, {len(access_nets)} of them for pin access, among "
+    f"{len(regular)} regular kept nets ({unguided} without guides); "
+    f"{len(kept) - len(regular) - len(access_nets)} kept nets special")
 
 drc_file = f"{build}/{stage}/drc.rpt"
 design.evalTclString(f"detailed_route -output_drc {drc_file} -drc_report_iter_step 5 -verbose 1")
