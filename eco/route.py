@@ -385,6 +385,25 @@ say(f"{len(touched)} nets to route, {len(access_nets)} of them for pin access, a
     f"{len(regular)} regular kept nets ({unguided} without guides); "
     f"{len(kept) - len(regular) - len(access_nets)} kept nets special")
 
+# The Vt swaps and the edit left some cells without pin access in the
+# database beside cells that keep the detailed route's, and with that mix
+# the router crashed as it wrote access points back (dbITerm::setAccessPoint,
+# after a full route). So every cell's pin access goes, and the router
+# computes it afresh.
+masters = {}
+for inst in block.getInsts():
+    masters[inst.getMaster().getName()] = inst.getMaster()
+    inst.setPinAccessIdx(-1)
+for master in masters.values():
+    for mterm in master.getMTerms():
+        for mpin in mterm.getMPins():
+            for index in range(16):
+                mpin.clearPinAccess(index)
+stale = list(block.getAccessPoints())
+for point in stale:
+    odb.dbAccessPoint_destroy(point)
+say(f"pin access of {len(masters)} masters cleared, {len(stale)} block access points removed")
+
 drc_file = f"{build}/{stage}/drc.rpt"
 design.evalTclString(f"detailed_route -output_drc {drc_file} -drc_report_iter_step 5 -verbose 1")
 with open(drc_file) as stream:
