@@ -184,13 +184,13 @@ eco_edit_inputs := flow/config.tcl eco/edit.tcl flow/spef_drop.py constraints/fu
 $(BUILD)/eco_edit/inputs.sha: $(eco_edit_inputs) FORCE
 	$(record_inputs)
 
-$(BUILD)/eco_edit/vit.odb $(BUILD)/eco_edit/touched_nets.txt $(BUILD)/eco_edit/eco_cells.txt &: $(BUILD)/eco_edit/inputs.sha
+$(BUILD)/eco_edit/vit.odb $(BUILD)/eco_edit/vit.def $(BUILD)/eco_edit/touched_nets.txt $(BUILD)/eco_edit/eco_cells.txt &: $(BUILD)/eco_edit/inputs.sha
 	ECO_FROM=swap ECO_STAGE=eco_edit $(call run_eco,edit)
 
-# The touched nets are routed in a scratch copy of the block and spliced in,
-# and the router's checker looks at the spliced block around them
-# (eco/route.sh). A fault that it finds is left to sign-off.
-eco_route_inputs := flow/config.tcl eco/route.sh eco/route.py eco/check.tcl $(BUILD)/eco_edit/vit.odb $(BUILD)/eco_edit/touched_nets.txt $(BUILD)/eco_edit/eco_cells.txt
+# The touched nets are routed in a scratch database, in which the kept wires
+# are special, and spliced in; the router's checker then looks at the spliced
+# block (eco/route.sh). A fault that it finds is left to sign-off.
+eco_route_inputs := flow/config.tcl eco/route.sh eco/route.py eco/check.tcl $(BUILD)/eco_edit/vit.odb $(BUILD)/eco_edit/vit.def $(BUILD)/eco_edit/touched_nets.txt $(BUILD)/eco_edit/eco_cells.txt
 
 $(BUILD)/eco_route/inputs.sha: $(eco_route_inputs) FORCE
 	$(record_inputs)

@@ -329,8 +329,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -from [all_inputs] -format end -group_path_count 5
 
-# The touched nets lose their wires, and the database goes to the ECO's
-# route.
+# The touched nets lose their wires. The database and its DEF go to the
+# ECO's route.
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
@@ -339,3 +339,4 @@ foreach name [dict keys $touched] {
 }
 puts "edit: [dict size $touched] nets to route"
 write_db $build/$stage/$design.odb
+write_def $build/$stage/$design.def

@@ -6,27 +6,15 @@ set -euo pipefail
 build=${BUILD:-build/vit}
 openroad=${OPENROAD:-openroad}
 out=$build/eco_route
-rm -f "$out"/vit.odb "$out"/vit.def "$out"/drc.rpt "$out"/faults.txt "$out"/route_try*.log
+rm -f "$out"/vit.odb "$out"/vit.def "$out"/drc.rpt "$out"/faults.txt "$out"/check.log
 mkdir -p "$out"
-pins=$out/access_pins.txt
-: >"$pins"
 
-# a try that stops with DRT-1231 gives that pin's net to the next one
-for try in 1 2 3; do
-  if BUILD=$build ECO_FROM=eco_edit ECO_STAGE=eco_route ECO_ACCESS_PINS=$pins \
-      $openroad -python -no_splash -exit eco/route.py >"$out/route.log" 2>&1; then
-    break
-  fi
-  cp "$out/route.log" "$out/route_try$try.log"
-  pin=$(sed -n 's/.*DRT-1231\][^/]* \([^ ]*\/[^ ]*\) .*/\1/p' "$out/route.log")
-  if [ -z "$pin" ] || [ "$try" -eq 3 ]; then
-    tail -n 20 "$out/route.log"
-    exit 1
-  fi
-  echo "route: try $try stopped with DRT-1231 at $pin"
-  echo "$pin" >>"$pins"
-done
-grep '^route:' "$out/route.log"
+if ! BUILD=$build ECO_FROM=eco_edit ECO_STAGE=eco_route \
+    $openroad -python -no_splash -exit eco/route.py >"$out/router.log" 2>&1; then
+  tail -n 20 "$out/router.log"
+  exit 1
+fi
+grep '^route:' "$out/router.log"
 
 # the check exits non-zero on a fault too, and a fault leaves its summary
 ECO_CHECK=$out ECO_ROUTED=$out/routed_nets.txt \
