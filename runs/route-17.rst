@@ -86,16 +86,43 @@ named.
        left no block
    * - ``42ca44f``
      - every cell's pin access cleared before the route, which computes it afresh
-     - the same markers as ``7254cbd`` in every pass read so far (6,258 / 3,374 / ... / 19 at the
-       17th); running when this record was written
+     - the same markers as ``7254cbd`` pass for pass, 15 left after the 64th (71 minutes, 32.8
+       GB), no crash; 1,189 kept nets changed by the router, 1,976 wires copied. The stage then
+       stopped, since ``route.sh`` wrote the router's log into the make rule's own log and grep read
+       and wrote the same file; the check, run by hand on the block read back from the stage's DEF
+       (the rule had removed its database), read 231 faults
+
+The check on that block
+-----------------------
+
+.. code-block:: text
+
+   check: 1976 routed nets, 10 bands, 37304 um2 checked
+   check: 231 faults
+   check: 1716 markers within 0.06 um of the checker's tile edges, 214 of them on routed nets (left to sign-off)
+
+Of the 220 corner spacing faults (139 on M3, 31 on M5, 21 on M2, 19 on M4, 10 on M6), 194 lie
+between a kept net that the router had taken up and routed again and a kept net that it had not,
+16 between a net routed again for pin access and a kept one, 6 between two kept nets and 4
+between two routed ones. The router's passes held every rule within reach, but in its passes that
+mend markers it took up 1,189 regular kept nets, and their new wires ran out of reach, beside
+special wires, where it does not hold corner spacing. The remaining 15 router markers (on M2)
+lay between such kept nets, 45 to 55 um from any new cell.
+
+The ECO's route is back at route-15's form (commit ``1d8cc15``): every kept net special, one
+route, and the check on the spliced block, whose faults go to sign-off rather than stopping
+``make signoff``. The scripts of the tries above run at their commits.
 
 State
 -----
 
-With the kept wires near the new ones regular, the router's passes hold every rule between new
-and kept wires, and no corner spacing marker outlived its third pass. What keeps the stage from a
-clean block is elsewhere: kept wires that end on a pin where a worker's box can cut them off from
-its access points stop the router with DRT-1231, and once such nets are routed again the router
-leaves 15 to 27 markers on M2 between kept nets that it took up, which no pass cleared. No ECO
-block of this route has reached sign-off, so route-15's block and figures stand, and the three
-rows of its corner spacing faults stay in ``signoff/pending``.
+Regular kept wires within reach do not mend the faults, because the router then changes kept
+nets well beyond reach. What would hold every rule is a route in which every wire that the router
+may change is regular, and every wire that it may not is out of its reach: either the whole block
+regular (route-16's trial A, about 37 minutes a pass), or the kept wires within reach made
+unchangeable for the router, which this run did not try. Kept wires that end on a pin out of
+reach of its access points (196 nets within reach here) stop a route among regular kept wires
+with DRT-1231 unless they are routed again first, and the router needs the pin access of every
+cell cleared first, or it crashes as it writes it back after a Vt swap or an edit. No ECO block of
+this run's route reached sign-off, so route-15's block and figures stand, and the three rows of
+its corner spacing faults stay in ``signoff/pending``.

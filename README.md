@@ -29,15 +29,14 @@ clock cells, and `record`, which had no rows for the new configuration. With the
 commit, `signoff run --only frozen` on the same block passes (87 cells added, 9 resized, 1 moved),
 and `runs/signoff.csv` holds the block's figures.
 
-The ECO's route now keeps the kept nets within reach of the new wires as regular nets with their
-wires, in a scratch copy read from the block's database, so that the router holds every rule
-between new and kept wires (`eco/route.py`); the router's checker then looks at the spliced
-block (`eco/check.tcl`), and a fault that it finds is left to sign-off instead of stopping
-`make signoff`. Run route-17 (`runs/route-17.rst`) rebuilt the block from the checkout to the
-swap stage and ran this ECO. Its tries stopped with DRT-1231 on a kept flop's pin, and, once
-such pins' nets were routed again, the router ended with 15 to 27 markers on M2 between kept
-nets and crashed as it wrote the pin access back, so no ECO block of this route has been
-signed off, and route-15's figures below stand. The macros have a typical Liberty view only, so every timing and
+The ECO's route stage now checks the spliced block with the router's own checker
+(`eco/check.tcl`) and leaves the faults that it finds to sign-off, so that `make signoff` reaches
+GDS; the route itself is route-15's, in a scratch database whose kept wires are special. Run
+route-17 (`runs/route-17.rst`) rebuilt the block from the checkout to the swap stage and tried a
+route that keeps the kept wires within reach of the new ones regular. The router then held every
+rule within reach, but it took up and routed again 1,189 kept nets whose new wires ran beside
+special wires out of reach, and the check read 231 faults (220 of corner spacing), so that route
+was not kept. The macros have a typical Liberty view only, so every timing and
 power figure that includes them is an estimate.
 
 The earlier ECO with buffers (`make eco`, `flow/eco.tcl` and `flow/access_check.tcl`, with `make
@@ -93,7 +92,7 @@ holds the placed block to the floorplan and scan targets, and runs `signoff --ea
 |---|---|
 | `make synth`, `floorplan`, `scan`, `place`, `cts`, `groute`, `route`, `swap`, `eco-edit`, `eco-route`, `eco-trim`, `finish`, `views` | flow stages, each restarting when the content of its inputs changes |
 | `make signoff` | every result from the checkout: the flow to GDS with the ECO of `eco/`, the hand-off views, the full `signoff` run of `signoff/vit-eco.toml` and the project's own measurements on the final block |
-| `make eco-edit`, `eco-route`, `eco-trim` | the ECO of `eco/` on the swap stage's block: the edit; the route of the touched nets in a scratch copy of the block, in which the kept nets within reach of the new wires stay regular, and the router's checker on the spliced block, whose faults are left to sign-off, with the extraction; and the Vt swaps of the swap stage once more |
+| `make eco-edit`, `eco-route`, `eco-trim` | the ECO of `eco/` on the swap stage's block: the edit; the route of the touched nets in a scratch database among special kept wires, and the router's checker on the spliced block, whose faults are left to sign-off, with the extraction; and the Vt swaps of the swap stage once more |
 | `make final-measure` | the own measurements and the views' read-back on the final block, as `make signoff` runs them after the `signoff` run |
 | `make swap` | the ECO by Vt swaps alone on the routed block, which keeps its wires |
 | `make eco` | the ECO with buffers on the swap stage's block: a buffer of its own for the longest clock wire of each port register over 30 ps late (`ECO_MODE=clock`), slew, setup and hold repair (`repair`), or both (the default), then one incremental route, in which every kept wire that ends on a pin out of reach of its access points is routed again, and the extraction |
@@ -116,7 +115,7 @@ the only judge of sign-off), Yosys with `read_slang`, OpenROAD, KLayout's Python
 (`$PYTHON_EXE`), Verilator, Icarus Verilog, Python 3 with NumPy, and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. In run route-14, `make signoff` took 5 hours 36 minutes
 on 15 cores from synthesis to the end of the `signoff` run, 2 hours 22 minutes of them in detailed
-routing, and up to 36.4 GB of memory. The ECO of route-15 added about 40 minutes (edit 10, route 15, extraction 9, Vt swaps 5) at up to 11.4 GB. In run route-17 the ECO's route, with 13,059 kept nets regular, took about an hour on fourteen threads at up to 32.4 GB (run record route-17).
+routing, and up to 36.4 GB of memory. The ECO of route-15 added about 40 minutes (edit 10, route 15, extraction 9, Vt swaps 5) at up to 11.4 GB, and the check of the spliced block takes about 6 more (run record route-17).
 
 ## Layout of the repository
 
