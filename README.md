@@ -30,8 +30,8 @@ commit, `signoff run --only frozen` on the same block passes (87 cells added, 9 
 and `runs/signoff.csv` holds the block's figures.
 
 The ECO's route stage now checks the spliced block with the router's own checker
-(`eco/check.tcl`) and leaves the faults that it finds to sign-off, so that `make signoff` reaches
-GDS; the route itself is route-15's, in a scratch database whose kept wires are special. Run
+(`eco/check.tcl`) and leaves the faults that it finds to sign-off instead of stopping
+`make signoff` there; the route itself is route-15's, in a scratch database whose kept wires are special. Run
 route-17 (`runs/route-17.rst`) rebuilt the block from the checkout to the swap stage and tried a
 route that keeps the kept wires within reach of the new ones regular. The router then held every
 rule within reach, but it took up and routed again 1,189 kept nets whose new wires ran beside
