@@ -113,6 +113,27 @@ The ECO's route is back at route-15's form (commit ``1d8cc15``): every kept net 
 route, and the check on the spliced block, whose faults go to sign-off rather than stopping
 ``make signoff``. The scripts of the tries above run at their commits.
 
+The route-15 route from the checkout
+-----------------------------------
+
+``make signoff JOBS=14`` at commit ``e516534``, from this run's swap-stage block, ran the edit
+again (the same 112 buffers and one moved cell), the scratch route of route-15 and the check,
+and went on past the faults:
+
+.. code-block:: text
+
+   route: 404 kept nets beside the 113 new and moved cells routed again (30 s)
+   route: 88870 nets held as special wires (2261406 boxes), 591 to route (55 s)
+   route: detailed route done, 0 violations (653 s)
+   check: 591 routed nets, 10 bands, 21817 um2 checked
+   check: 64 faults
+   route: 64 faults left for sign-off (build/vit/eco_route/faults.txt)
+
+The 64 faults are all corner spacing (6 on M2, 56 on M3, 1 on M4, 1 on M5), as route-15's 63.
+On the extracted wires the ECO's block read setup -20.95 ps and hold -0.45 ps before the Vt
+swaps, and +5.12 ps and +1.99 ps after them (5 setup and 49 hold swaps, 6 clock cells to SLVT
+for hold), where route-15's trim stage ended at +4.63 and +2.18 ps.
+
 State
 -----
 
