@@ -134,6 +134,42 @@ On the extracted wires the ECO's block read setup -20.95 ps and hold -0.45 ps be
 swaps, and +5.12 ps and +1.99 ps after them (5 setup and 49 hold swaps, 6 clock cells to SLVT
 for hold), where route-15's trim stage ended at +4.63 and +2.18 ps.
 
+Sign-off
+--------
+
+The same ``make signoff`` then finished the block, wrote the GDS and the views, and ran
+``signoff run signoff/vit-eco.toml -j 14`` (about 28 minutes). Its own measurements
+(``make final-measure``) were not run before the session ended.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed    drop/VSS 2.1127 % at clkbuf_regs_4_clk (214.38, 112.32)
+                                             drop/VDD 2.3734 % at delaybuf_62_clk (214.38, 104.49)
+   PASS  clocks       10 of 10 items passed  port_skew/func/SS 38.9 ps
+   PASS  frozen       7 of 7 items passed
+   OPEN  drc          3 of 5 items passed    rule/M2.S.6: 3, rule/M3.S.6: 19
+   OPEN  routing      5 of 9 items passed    Corner_Spacing: 7 on M2, 56 on M3, 1 on M4, 1 on M5
+   FAIL  goals        6 of 7 items passed    cells_added: 112 (at most 100)
+   PASS  record       24 of 24 items passed
+   SIGNOFF FAIL vit-eco (not signed off): 27 passed; failed: goals; open: routing, drc
+
+.. code-block:: text
+
+                              route-15 (818486e, route-14's block)   route-17 (e516534, rebuilt)
+   setup at SS                  +4.6 ps                                +5.1 ps
+   hold at FF                   +1.3 ps                                +2.1 ps
+   IR drop VSS / VDD            2.11% / 2.38%                          2.11% / 2.37%
+   port skew at SS              37.4 ps                                38.9 ps
+   router markers               63 (corner spacing)                    65 (corner spacing)
+   DRC deck M2.S.6 / M3.S.6     1 / 15                                 3 / 19
+   hold buffers of the edit     87                                     112
+   workload power               76.80 mW                               76.81 mW
+
+The ECO's own bound on added cells (100), set from route-15's count, is missed by this run's 112
+hold buffers, and stands in ``signoff/pending``; the routing and drc rows now give this run's
+figures.
+
 State
 -----
 
@@ -145,5 +181,5 @@ unchangeable for the router, which this run did not try. Kept wires that end on 
 reach of its access points (196 nets within reach here) stop a route among regular kept wires
 with DRT-1231 unless they are routed again first, and the router needs the pin access of every
 cell cleared first, or it crashes as it writes it back after a Vt swap or an edit. No ECO block of
-this run's route reached sign-off, so route-15's block and figures stand, and the three rows of
-its corner spacing faults stay in ``signoff/pending``.
+the route among regular kept wires reached sign-off; the block of route-15's route did, and its
+corner spacing faults stay in ``signoff/pending`` with this run's figures.

@@ -133,8 +133,9 @@ placement (padding below the unit gates, the parameter cache's unit gate cloned)
 ``scan_en``), and ``route-15.rst`` the ECO of ``818486e`` on route-14's block, whose sign-off
 figures ``signoff.csv`` holds under ``vit-eco``, written by ``signoff run --record``.
 ``route-16.rst`` holds the trials to mend route-15's corner spacing faults, which laid out no block.
-``route-17.rst`` rebuilds the block from the checkout to the swap stage and holds the tries of the
-ECO route among regular kept wires.
+``route-17.rst`` rebuilds the block from the checkout to the swap stage, holds the tries of the
+ECO route among regular kept wires, and the full sign-off of route-15's ECO route on the rebuilt
+block (``make signoff`` of ``e516534``).
 ``bench-3.rst`` records a testbench run (mutant survivors, reset tests and the strips goal),
 ``bench-4.rst`` the section of the ``replay`` case for the replay queue's pin survivor, and
 ``bench-5.rst`` the section of the ``backpressure`` case for the room compare of tasks of three FP32

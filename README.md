@@ -8,26 +8,25 @@ as FP16 or FP32 into double-buffered shader input buffers that a shader core rea
 valid/ready. It is one flat block on ASAP7 at 1.0 GHz with eight SRAM macros, full scan and three
 levels of clock gating.
 
-![routed block](runs/route-15.png)
+![routed block](runs/route-17.png)
 
-The block is **not signed off**. Its latest run is route-15 (`runs/route-15.rst`), an ECO on the
-routed block of route-14 (`make signoff JOBS=8` in a clean checkout of commit 427ea8b, the RTL of
-commit 753a995). The ECO's scripts are in `eco/` and ran at commit 818486e: the clock cell that held
-the worst VSS drop moves beside the via stack of its rail, 87 port inputs into registers clocked
-late get an RVT `BUFx2` each, the touched nets are routed in a scratch database around the kept
-wires and copied back, and the swap stage's Vt swaps run once more. Its own sign-off configuration
-is `signoff/vit-eco.toml`, with the same limits and a `[frozen]` table against route-14's swap-stage
-block. The ECO meets what route-14 missed: hold at every corner in both modes (FF +1.3 ps, was
--2.99), the static drop of both rails (VSS 2.11%, VDD 2.38%, was 3.05% and 2.79%) and flat timing.
-Setup (SS +4.6 ps), port skew, slew, lvs, gatesim, equiv, rtl and power pass as before. The ECO's
-route broke the corner spacing rule at 63 places, each between a rerouted wire and a kept one, so
-`routing` and `drc` fail. The scratch database holds the kept wires as special wires, and the
-detailed router leaves such faults between new and special wires without reporting them, though its
-checker finds them on the spliced block. These misses stand in `signoff/pending`. The full run also
-failed `frozen`, whose table did not yet allow the finish stage's renamed flops and the Vt swaps of
-clock cells, and `record`, which had no rows for the new configuration. With the table of this
-commit, `signoff run --only frozen` on the same block passes (87 cells added, 9 resized, 1 moved),
-and `runs/signoff.csv` holds the block's figures.
+The block is **not signed off**. Its latest full sign-off run is route-17 (`runs/route-17.rst`):
+`make signoff JOBS=14` of commit e516534, in a build folder that this run rebuilt from the checkout
+up to the swap stage. The ECO of `eco/` on that block moves the clock cell that held the worst VSS
+drop beside the via stack of its rail, gives 112 port inputs into registers clocked late an RVT
+`BUFx2` each, routes the touched nets in a scratch database around the kept wires and copies them
+back, and runs the swap stage's Vt swaps once more. Its own sign-off configuration is
+`signoff/vit-eco.toml`, with the same limits and a `[frozen]` table against the swap-stage block.
+The run ended in SIGNOFF FAIL: `routing` and `drc` are open (65 corner spacing markers between
+rerouted and kept wires, and the DRC deck's M2.S.6 3 and M3.S.6 19 at the same places), and
+`goals` failed on the ECO's own bound of 100 added cells (112), which now stands in
+`signoff/pending` as well. Setup (SS +5.1 ps), hold at every corner (FF +2.1 ps), the static drop
+of both rails (VSS 2.11%, VDD 2.37%), port skew, slew, lvs, gatesim, equiv, rtl, frozen, power
+and the other checks pass. The project's own measurements (`make final-measure`) were not run on
+this block, so their rows below are route-15's, the ECO at commit 818486e on route-14's block,
+which met the same timing and drop targets and broke corner spacing at 63 places. The scratch
+database holds the kept wires as special wires, and the detailed router leaves such faults between
+new and special wires without reporting them, though its checker finds them on the spliced block.
 
 The ECO's route stage now checks the spliced block with the router's own checker
 (`eco/check.tcl`) and leaves the faults that it finds to sign-off instead of stopping
@@ -36,7 +35,7 @@ route-17 (`runs/route-17.rst`) rebuilt the block from the checkout to the swap s
 route that keeps the kept wires within reach of the new ones regular. The router then held every
 rule within reach, but it took up and routed again 1,189 kept nets whose new wires ran beside
 special wires out of reach, and the check read 231 faults (220 of corner spacing), so that route
-was not kept. The macros have a typical Liberty view only, so every timing and
+was not kept; its scripts run at commit 42ca44f. The macros have a typical Liberty view only, so every timing and
 power figure that includes them is an estimate.
 
 The earlier ECO with buffers (`make eco`, `flow/eco.tcl` and `flow/access_check.tcl`, with `make
@@ -48,10 +47,10 @@ at commit 96258a7.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack at least 0 | +4.6 ps (TT +123.9, FF +185.7) | full `signoff`, run route-15 |
-| hold at SS, TT, FF | slack at least 0 | +5.9, +7.0, +1.3 ps, both modes | full `signoff`, run route-15 |
-| slew | 320 ps (Liberty) | no pin over | full `signoff` (electrical), run route-15 |
-| routing, DRC, LVS | clean | 63 corner spacing markers (missed), DRC deck M2.S.6 1 and M3.S.6 15 (missed), LVS passes | full `signoff`, run route-15 |
+| core clock, setup at SS | 1.0 GHz, slack at least 0 | +5.1 ps (TT +134.5, FF +196.9) | full `signoff`, run route-17 |
+| hold at SS, TT, FF | slack at least 0 | +3.4, +6.5, +2.1 ps, both modes | full `signoff`, run route-17 |
+| slew | 320 ps (Liberty) | no pin over | full `signoff` (electrical), run route-17 |
+| routing, DRC, LVS | clean | 65 corner spacing markers (missed), DRC deck M2.S.6 3 and M3.S.6 19 (missed), LVS passes | full `signoff`, run route-17 |
 | die area, fixed at RTL freeze | 39,390 to 39,400 um2 | 39,397.6 um2 (249.858 x 157.68 um) | full `signoff`, run route-15 |
 | cycles per tile, four full tiles, eight FP32 varyings | at most 2,600 | 2,493.8 | bench `workload`, full `signoff`, run route-15 |
 | cycles per tile, eight vertical strips | at most 2,600 | 2,272.2 | bench `strips`, full `signoff`, run route-15 |
@@ -61,8 +60,8 @@ at commit 96258a7.
 | starting utilization | 56% | 56% at the floorplan, 62.45% routed | `make utilization`, run route-15 |
 | idle standard-cell power, at SS | at most 15% of full | 12.8% at SS (2.821 mW), 5.7% at TT | `make final-measure`, run route-15 (extracted wires) |
 | partial-load standard-cell power, at SS | at most 40% of full | 38.8% at SS (8.531 mW), 34.8% at TT | `make final-measure`, run route-15 (extracted wires) |
-| total power, workload | | 76.80 mW, 51.11 mW of it in the macros (estimate) | full `signoff`, run route-15 |
-| static IR drop per rail | at most 3% | VSS 2.11%, VDD 2.38% | full `signoff`, run route-15 |
+| total power, workload | | 76.81 mW, 51.11 mW of it in the macros (estimate) | full `signoff`, run route-17 |
+| static IR drop per rail | at most 3% | VSS 2.11%, VDD 2.37% | full `signoff`, run route-17 |
 | clock tree: port registers from the mean, clock slew at TT | 50 ps, 60 ps | 37.4 ps at SS, 29.1 TT, 24.1 FF, none over; slowest clock edge 29.0 ps at TT | full `signoff` and `make clock-tree`, run route-15 |
 | clock tree: register insertion and skew at SS (plan, Clock tree) | 350 ps, 50 ps | 391.9 ps, 117.8 ps (missed) | `make clock-tree`, run route-15 |
 | flat timing of the one level, every mode and corner | slack at least 0 | setup +4.6 ps at SS, hold +2.2 ps at FF | `make flat-timing`, run route-15 |
