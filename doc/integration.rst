@@ -6,8 +6,9 @@ The varying iterator (``vit``) is delivered as one flat hard block on ASAP7, wit
 run route-2 (the whole flow to GDS of the RTL of commit ``0ca1fba``), runs route-5, route-7,
 route-11 and route-12 (the frozen RTL with its fix, commit ``dfc4f0a``, routed and repaired by Vt
 swaps), run route-14 (the RTL of commit ``753a995`` laid out from synthesis, ``make signoff``
-of commit ``427ea8b``) or run route-15 (the ECO of ``eco/`` at commit ``818486e`` on route-14's
-block), as each row says. The block is not signed off, and the open items are listed at the end.
+of commit ``427ea8b``), run route-15 (the ECO of ``eco/`` at commit ``818486e`` on route-14's
+block) or run route-17 (``make signoff`` of commit ``e516534``, the same ECO on a block rebuilt
+from the checkout), as each row says. The block is not signed off, and the open items are listed at the end.
 
 Hand-off views
 --------------
@@ -230,21 +231,26 @@ of the typical view.
 Open items
 ----------
 
-The following stand in ``signoff/pending``, with the figures of run route-15 (the ECO on
-route-14's block), whose sign-off run fails on the first two.
+The following stand in ``signoff/pending``, with the figures of run route-17 (the ECO on its
+rebuilt block), whose sign-off run fails on the first three and on the ECO's own bound of 100
+added cells (112 hold buffers).
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
    * - item
-     - figure (run route-15)
+     - figure (run route-17)
    * - routing
-     - 63 corner spacing markers, each between a wire that the ECO routed again and a kept one
+     - 65 corner spacing markers, each between a wire that the ECO routed again and a kept one
+       (route-15: 63)
    * - DRC deck
-     - 16 corner-to-corner markers on M2 and M3, at the same places
+     - 22 corner-to-corner markers on M2 (3) and M3 (19), at the same places (route-15: 16)
+   * - ECO cells added
+     - 112, against the ECO's own bound of 100
    * - clock tree
-     - register insertion 391.9 ps and skew 117.8 ps at SS, against the plan's 350 ps and 50 ps
+     - register insertion 391.9 ps and skew 117.8 ps at SS (route-15, the last run measured),
+       against the plan's 350 ps and 50 ps
 
 These are open for integration as well:
 
